@@ -1,0 +1,485 @@
+Sodalite-CE interface
+=====================
+
+Sodalite-CE refines uplink channel estimates for one carrier of 16 receive antennas and two layers. It takes
+received-grid tiles, soft symbols, prior estimates and configuration on one 1024-bit AXI4-Stream, and returns
+smoothed taps with their error variances on a 128-bit AXI4-Stream. This note gives what is seen at the ports
+of ``ce_top`` and of the partition ``ce_part``, the beat formats, the arithmetic, the schedules that keep two
+requests off one SRAM, and the behaviour around resets. The arithmetic is also written out as the reference
+model (``model/ce_arith.py``), which is bit-exact with the RTL.
+
+A tile is 3 resource blocks (RB) by 14 symbols: 36 subcarriers (sc 0 to 35, sc = 12 rb + k) and 504 resource
+elements (RE). RE n of a tile is symbol n / 36, subcarrier n mod 36.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1105.92 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - core reset, active low, sampled by a three-flop synchronizer
+   * - ``rt_clk``
+     - in
+     - 1
+     -
+     - radio-timing clock, 122.88 MHz, asynchronous to ``core_clk``
+   * - ``rt_rst_n``
+     - in
+     - 1
+     - rt_clk
+     - radio-timing reset, active low, sampled by a three-flop synchronizer
+   * - ``rt_slot``
+     - in
+     - 1
+     - rt_clk
+     - slot strobe, high for one ``rt_clk`` cycle at each slot boundary
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core_clk
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core_clk
+     - input beat accepted when high with ``s_axis_tvalid``
+   * - ``s_axis_tdata``
+     - in
+     - 1024
+     - core_clk
+     - input beat, formats below
+   * - ``s_axis_tuser``
+     - in
+     - 3
+     - core_clk
+     - [1:0] kind (0 grid, 1 soft, 2 prior, 3 configuration), [2] slot mark
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core_clk
+     - output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core_clk
+     - output beat taken when high with ``m_axis_tvalid``
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - core_clk
+     - output beat, format below
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core_clk
+     - last beat of a tile
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, opens every clock gate
+   * - ``scan_in``
+     - in
+     - 40
+     -
+     - scan chain inputs: [31:0] the partitions (8 each, partition p on [8p+7:8p]), [39:32] the top
+   * - ``scan_out``
+     - out
+     - 40
+     -
+     - scan chain outputs, numbered as ``scan_in``; driven low until the chains are stitched
+
+Both streams follow AXI4-Stream. A beat is transferred in a cycle where valid and ready are both high. Once
+``m_axis_tvalid`` is high it stays high, with the beat unchanged, until the beat is taken. ``s_axis_tready``
+may fall in any cycle, and ``s_axis_tvalid`` may fall without a transfer.
+
+Input beats
+-----------
+
+Every beat carries one kind of traffic, named by ``s_axis_tuser[1:0]``. A tile is 252 grid beats, 32 soft
+beats and 42 prior beats. The beats of one kind come in the order given below, but the three kinds may be
+interleaved in any way within a tile. Every beat of a tile must be sent before the first beat of the next
+tile, because the block counts beats to find where a tile ends. A tile that is not complete holds its load
+bank, so a stream that sends grid beats of tile k+1 before the soft beats of tile k waits for ever.
+Configuration beats may come anywhere.
+
+The first beat of a tile, of any kind, may carry the slot mark ``s_axis_tuser[2]``. It marks the first tile
+of a slot. The mark is read only on the first beat of a tile.
+
+Grid beat (kind 0). Beat j of a tile (0 to 251) carries symbol j / 18 and the subcarrier pair m = j mod 18,
+that is subcarriers 2m and 2m+1. Antenna t (0 to 15) occupies bits [64t+63:64t]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the antenna word
+     - field
+   * - [15:0]
+     - y I of subcarrier 2m, signed Q3.12
+   * - [31:16]
+     - y Q of subcarrier 2m
+   * - [47:32]
+     - y I of subcarrier 2m+1
+   * - [63:48]
+     - y Q of subcarrier 2m+1
+
+Bits [256p+255:256p] go to partition p, which serves antennas 4p to 4p+3.
+
+Soft beat (kind 1). Beat j (0 to 31) carries RE 16j to 16j+15 of the tile, RE 16j+i in bits [64i+63:64i].
+The last beat carries RE 496 to 503 in its lower half, and its upper half is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the RE word
+     - field
+   * - [7:0]
+     - mean of layer 0, I, signed Q1.6
+   * - [15:8]
+     - mean of layer 0, Q
+   * - [23:16]
+     - mean of layer 1, I
+   * - [31:24]
+     - mean of layer 1, Q
+   * - [47:32]
+     - variance of layer 0, unsigned Q4.12
+   * - [63:48]
+     - variance of layer 1
+
+Prior beat (kind 2). Each partition slice of 256 bits carries 8 priors of 32 bits: I in [15:0] and Q in
+[31:16], both signed Q1.14. A partition has 336 priors a tile, one for each local antenna t (0 to 3), layer l,
+RB r and symbol s. Priors are numbered e = 3 (8s + 4l + t) + r, and beat b carries e = 8b to 8b+7 in that
+order, prior 8b+i in bits [32i+31:32i] of the slice. The RB cycles fastest so that a beat spreads over the
+three prior SRAMs.
+
+Configuration beat (kind 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [15:0]
+     - a, the AR coefficient
+     - unsigned Q0.16
+   * - [31:16]
+     - sigma^2, the noise variance of one RE
+     - uf16, raised to the least positive value when zero
+   * - [47:32]
+     - q, the process noise of the AR model
+     - uf16
+   * - [63:48]
+     - P0, the error variance of the prior at symbol 0
+     - uf16
+   * - [72:64]
+     - rb_base, the carrier RB index of the tile's RB 0
+     - unsigned
+   * - [1023:73]
+     - ignored
+     -
+
+After reset the staged and the active configuration are all zero.
+
+Configuration and the slot strobe
+---------------------------------
+
+A configuration beat is staged at once. A later configuration beat replaces the staged one. The staged
+configuration becomes active when the first beat of a tile with the slot mark is accepted. A tile takes a
+copy of the active configuration when its first beat is accepted, and its lanes, forward filter, smoother and
+output tags all use that copy, whatever is staged or becomes active while it is in flight.
+
+The slot strobe arrives on ``rt_slot`` in the ``rt_clk`` domain. The block widens it to a level one
+``rt_clk`` cycle long, passes it to the core through a three-flop synchronizer and takes its rising edge as a
+slot event. A slot event sets the slot flag. The first beat of a marked tile is accepted only while the slot
+flag is set, and accepting it clears the flag. So every marked tile waits for a slot event that came after the
+previous marked tile started, and a configuration change always lands on the marked tile that the user chose.
+Unmarked tiles never wait. Slot events while the flag is already set are merged.
+
+Output beats
+------------
+
+An output beat carries both layers of one antenna, RB and symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - smoothed tap h_s of layer 0, I, signed Q1.14
+   * - [31:16]
+     - h_s of layer 0, Q
+   * - [47:32]
+     - error variance P_s of layer 0, uf16
+   * - [63:48]
+     - h_s of layer 1, I
+   * - [79:64]
+     - h_s of layer 1, Q
+   * - [95:80]
+     - P_s of layer 1
+   * - [99:96]
+     - symbol (0 to 13)
+   * - [103:100]
+     - antenna (0 to 15)
+   * - [105:104]
+     - RB in the tile (0 to 2)
+   * - [114:106]
+     - carrier RB index, rb_base + RB, modulo 512
+   * - [119:115]
+     - tile number modulo 32, counted from 0 after reset
+   * - [127:120]
+     - zero
+
+A tile gives 672 beats in a fixed order: symbol from 13 down to 0, then partition 0 to 3, then RB 0 to 2,
+then the partition's antenna 0 to 3. ``m_axis_tlast`` is high on beat 671. Tiles come out in the order they
+went in.
+
+Number formats and arithmetic
+-----------------------------
+
+We use two formats for variances. uf16 is the stored format: exponent e in [15:10], fraction f in [9:0],
+value (1 + f/1024) 2^(e-48), and e = 0 is zero. xf is the working format inside the engines: an 18-bit
+mantissa M with its leading one at bit 17, and an exponent E, value (M / 2^17) 2^E, with M = 0 for zero. P
+spans about 2^21 within one tile, from a fresh prior to a converged tap, so every stored P carries its own
+exponent. The uf16 range is 2^-47 to 2^16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - definition
+   * - uf16 to xf
+     - M = (1024 + f) << 7, E = e - 48
+   * - xf to uf16
+     - f = M[16:7], e = E + 48; zero or e below 1 gives e = 1, f = 0; e above 63 gives 0xFFFF
+   * - fixed to xf
+     - for an unsigned integer with F fraction bits: the leading one moved to bit 17 (truncating), E = position of
+       the leading one - F
+   * - multiply
+     - M = (Ma Mb) >> 18 and E = Ea + Eb + 1 if the product reaches 2^35, else M = (Ma Mb) >> 17, E = Ea + Eb
+   * - add (both non-negative)
+     - the smaller exponent's mantissa shifted right by the difference (zero at 18 or more), summed, and shifted
+       right by one with E + 1 if the sum reaches 2^18
+   * - reciprocal
+     - seed T = floor(2^25 / (129 + 2i)) with i = M[16:11]; r = (T (2^36 - M T)) >> 35; result (r, -E - 1) if r
+       reaches 2^17, else (2r, -E - 2). A zero input is taken as 2^-47.
+   * - scale by xf
+     - floor(x M 2^-(17 - E + k)) for a signed integer x and a fixed k, with the shift held to 0 to 63
+   * - scale by a
+     - floor(a x / 2^16), a unsigned 17-bit Q16
+
+Every right shift of a signed value rounds toward minus infinity, and every saturation is to the stated width.
+
+Lane. A lane op takes the received sample y of one antenna and RE, the means x_l and x_o of the layer that is
+estimated and of the other layer, and the prior h_o of the other layer for that antenna, RB and symbol:
+
+* y' = y - (h_o x_o >> 8), complex, in Q12, 18 bits;
+* c = y' conj(x_l), in Q18;
+* acc(l) is the sum of c over the 12 subcarriers of the RB, 32 bits signed.
+
+Normalizer. N(l, r, s) is the sum over the 12 subcarriers of RB r in symbol s of mean_I^2 + mean_Q^2 +
+variance of layer l, unsigned Q12, 21 bits.
+
+Forward filter. One step of a tap (antenna, layer, RB) at symbol s uses its measurement acc and N. At symbol 0
+the state is the prior h_pr of symbol 0 and P0, with a = 1 (65536) and q = 0. At later symbols it is the
+forward state h_f, P_f of symbol s-1, with the tile's a and q. With sigma^2 raised to at least its least
+positive value:
+
+* outside the loop: a^2, a^2 N, q N + sigma^2, sigma^2 a^2, sigma^2 q;
+* P_p = a^2 P_f + q;
+* D = (a^2 N) P_f + (q N + sigma^2), R = 1/D;
+* P_f' = ((sigma^2 a^2) P_f + sigma^2 q) R;
+* K = R P_p, or 0 when N = 0;
+* h_pred = a h_f (scale by a), innovation = acc - (N h_pred >> 8);
+* h_f' = sat16(h_pred + scale(innovation, K, k = 4)).
+
+The step stores h_f', P_f' and P_p as uf16 for the symbol. Products are evaluated in the order written, from
+the left.
+
+Smoother. The smoother runs from symbol 13 down to 0. At symbol 13 h_s = h_f and P_s = P_f. Below it, with
+P_p(s+1), h_s(s+1) and P_s(s+1) carried from the step before and the tile's a and q:
+
+* R = 1/P_p(s+1), t = P_f R, G = a t (a as xf);
+* P_s = q t + (G G) P_s(s+1);
+* h_s = sat16(h_f + scale(h_s(s+1) - a h_f, G, k = 0)).
+
+P_s is output and carried as uf16.
+
+Partition ports
+---------------
+
+The partition ``ce_part`` serves antennas 4p to 4p+3 of its copy p; the copies are identical, and the top
+adds the partition number to the output tags. Every partition port is registered in the top and again inside
+the partition. Timing below is given at the partition pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock, and the core reset from the top's reset tree (active low, synchronous)
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - scan; ``scan_out`` low until stitched
+   * - ``wr_grid_en``, ``wr_grid_bank``, ``wr_grid_addr``, ``wr_grid_data``
+     - in
+     - 1, 1, 8, 256
+     - grid write: one word into each antenna's SRAM of the bank
+   * - ``wr_prior_en``, ``wr_prior_addr``, ``wr_prior_data``
+     - in
+     - 3, 24, 96
+     - prior writes, one per RB SRAM r in bits [r] of the enable, [8r+7:8r] of the address, [32r+31:32r] of the data
+   * - ``bc_tile_start``, ``bc_bank``, ``bc_cfg``
+     - in
+     - 1, 1, 78
+     - a tile's lane phase starts, in bank ``bc_bank``, with its configuration copy: a [15:0], sigma^2 [31:16], q
+       [47:32], P0 [63:48], rb_base [72:64], tile number [77:73]
+   * - ``bc_prior_rd``, ``bc_prior_sram``, ``bc_prior_addr``
+     - in
+     - 1, 2, 8
+     - prior read; the word at address 128 bank + 8s + 4l + t of prior SRAM r loads lane t's next prior of layer l
+   * - ``bc_grid_rd``, ``bc_grid_addr``
+     - in
+     - 1, 8
+     - grid read in bank ``bc_bank`` by every lane, for the next four lane cycles
+   * - ``bc_valid``, ``bc_layer``, ``bc_odd``, ``bc_first``, ``bc_last``, ``bc_rb``, ``bc_sym``
+     - in
+     - 1, 1, 1, 1, 1, 2, 4
+     - lane cycle: layer, which subcarrier of the grid word, first and last cycle of the RB window, RB, symbol
+   * - ``bc_mean``
+     - in
+     - 32
+     - means of the RE: layer 0 I, Q, layer 1 I, Q, 8 bits each from bit 0
+   * - ``bc_norm_valid``, ``bc_norm0``, ``bc_norm1``
+     - in
+     - 1, 21, 21
+     - N of both layers for the RB window, with ``bc_last``
+   * - ``tap_valid``, ``tap_data``, ``tap_last``
+     - out
+     - 1, 128, 1
+     - output beat with antenna bits [103:102] zero; last beat of the partition's tile
+   * - ``tap_credit``
+     - in
+     - 1
+     - one beat of space freed in the top; the partition starts with 16 credits after reset
+
+Grid SRAM addresses are the grid beat number j, and each antenna has one SRAM in each bank. Prior SRAM r holds
+both banks, 112 words each, at address 128 bank + 8s + 4l + t. The soft SRAMs are in the top: RE n of a tile
+lies in SRAM n mod 2 of the bank, at address n / 2.
+
+Lane phase
+----------
+
+A tile's lane phase is 8 prior reads for RB 0 of symbol 0, then 1008 lane cycles without a gap: symbol 0 to
+13, RB 0 to 2, subcarrier 0 to 11, layer 0 then 1. Every partition sees the same lane cycle at the same
+clock edge. The grid word of subcarriers 2m and 2m+1 is read two cycles before the lane cycle of subcarrier 2m,
+layer 0. During RB window r of symbol s the top reads the 8 priors of the next window (RB r+1 of symbol s, or
+RB 0 of symbol s+1) in the window's first 8 cycles, in the order l, t. A lane's prior registers are double
+buffered and switch at ``bc_first``.
+
+When an RB window closes, each lane's two sums go to its engine together with the two priors and N. Engine e
+serves lanes 2e and 2e+1. It starts its four steps of the window in four consecutive cycles, engine 1 four
+cycles after engine 0, so the eight state writes of RB r reach state SRAM r in eight consecutive cycles.
+
+A tile's lane phase starts only when its grid, soft and prior banks are full and its state bank is free,
+which is when every output beat of the tile that used that bank two tiles earlier has been accepted by the
+output merge.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - grid SRAM
+     - parser write, lane read
+     - never the same SRAM: the parser writes the load bank, the lanes read the lane bank, and a tile loads into a
+       bank only once the lane phase that read it has ended
+   * - soft SRAM
+     - parser write, broadcast read
+     - as for the grid SRAMs
+   * - prior SRAM r
+     - parser write, broadcast read
+     - the top sends a write to SRAM r only in a cycle with no read of SRAM r, and both reach the SRAM with the
+       same latency; a deferred write keeps ``s_axis_tready`` low
+   * - state SRAM r
+     - forward writes, smoother reads
+     - writes come in windows of 8 consecutive cycles, whose start is known 16 cycles ahead; a smoother read is
+       issued only where it ends before the next window, and freely while no tile is in its lane or forward phase
+   * - output link
+     - four partitions' beats
+     - fixed rotation by symbol and partition; each partition holds back by credit
+
+Flow control
+------------
+
+``s_axis_tready`` is low while a beat's SRAM writes are still pending (a soft beat takes 8 cycles and a prior
+beat at least 3), while the load bank that the beat needs is in use, while a marked tile waits for its slot
+event, and while any level of the reset tree is asserted. The lane phase never stalls inside a tile. Output
+back-pressure only delays the start of later tiles. With input offered in every cycle and ``m_axis_tready``
+high, tiles come out about every 1016 cycles.
+
+Resets
+------
+
+Both resets are synchronous inside the block and sampled by three-flop synchronizers, so the clocks must run
+during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n`` alone
+     - 24 ``core_clk`` cycles
+     - clears all core state: banks, tile counters, configurations, slot flag, partitions and the output merge.
+       Every beat accepted and not yet output is lost. SRAM contents are kept but never read before they are
+       rewritten.
+   * - ``rt_rst_n`` alone
+     - 4 ``rt_clk`` cycles
+     - clears the strobe register in the ``rt_clk`` domain; makes no slot event
+   * - both
+     - 4 ``rt_clk`` cycles and 24 ``core_clk`` cycles, overlapping
+     - as both alone
+
+``s_axis_tready`` and ``m_axis_tvalid`` are low in the first cycle where the synchronized core reset is seen
+and stay low until every level of the reset tree, the partitions included, has been released. After that a
+beat may be sent in any cycle, including the first one in which ``s_axis_tready`` is high. Beats accepted
+between the assertion of ``core_rst_n`` at the pin and its arrival through the synchronizer are discarded with
+the rest of the state.
+
+During a core reset and for three cycles after it, the slot edge register loads the synchronizer output, so
+neither reset alone makes a slot event. A strobe that is in the synchronizer when a reset ends is lost.
+
+Clock gating clears reset: every functional clock gate is opened while the local reset is asserted, so
+registers behind it see reset edges.

@@ -1,0 +1,32 @@
+// Single-port 256x64 SRAM with separate read and write requests.
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [63:0] wr_data
+);
+
+  logic       chip_enable;
+  logic [7:0] addr;
+
+  // The macro is held off while scan shifts, so random chain data never writes it.
+  assign chip_enable = (rd_en | wr_en) & ~scan_en;
+  assign addr        = wr_en ? wr_addr : rd_addr;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (wr_en),
+    .addr_in (addr),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+  one_request: assert property (@(posedge clk) !(rd_en && wr_en))
+    else $error("sram_256x64: read and write requested in one cycle");
+
+endmodule
