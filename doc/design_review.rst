@@ -1,0 +1,191 @@
+Sodalite-CE design review
+=========================
+
+The plan was reviewed before any design work, from the requirements and the plan alone. The review worked
+concrete cases through three areas: ordinary operation, limits and mode changes, and the budgets (area, pins,
+timing across boundaries and corners, clocks and power). Only faults that could be shown with a failing case
+were kept. Each one below has its fix in the plan or the interface specification, and no requirement was
+eased to make a case pass.
+
+Test runs are named as the system testbench takes them (``+test=NAME``). Runs marked runs/ are implementation
+runs recorded there.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 31 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - high
+     - Soft and prior beats offered back to back. A soft beat needs 8 write cycles into the two single-port
+       SRAMs of its load bank, but ``s_axis_tready`` fell only on a busy bank, so beats 2 to 8 of a burst were
+       lost. The input link is 63 to 84% busy, not a third as planned.
+     - ``s_axis_tready`` is also low while a beat's writes are pending. Prior slices are spread over the three
+       RB SRAMs (3 cycles a beat). Loading takes 634 cycles of a tile interval.
+     - ``+test=backtoback``, and ``+test=workload`` with ``FIGURE tile_cycles`` at most 1058
+   * - DR2
+     - high
+     - First cycle of an RB window. All four lanes need a different prior word from the one RB SRAM, and the
+       next tile's prior writes want the same port.
+     - Each lane has two double-buffered prior registers, loaded during the previous RB window. Prior writes
+       go only into cycles without a read of that SRAM.
+     - One-request assertion in every SRAM wrapper, and ``+test=workload`` with the priors of tile k+1
+       arriving during tile k
+   * - DR3
+     - high
+     - The lanes run in lockstep, so both engines write the state SRAM of RB 0 in the same four cycles when
+       its accumulators close. Smoother reads collide with them in the same way.
+     - Engine 1 issues four cycles after engine 0, so the eight writes of an RB take eight consecutive cycles.
+       Smoother reads keep out of the write windows (second review, case 5).
+     - One-request assertion on the state SRAMs over ``+test=workload``, where forward and smoother passes
+       overlap
+   * - DR4
+     - medium
+     - One 12-entry state file had to hold the forward state of tile k+1 and the smoother state of tile k,
+       which is 24 live entries. At ``LANES`` = 2 antennas 2 and 3 were never served, and the 2016-cycle
+       limit left no margin.
+     - Separate forward and smoother state files. At ``LANES`` = 2 lane a takes antennas a and a+2, an engine
+       serves 24 taps in two 16-slot rounds, and the limit is 2117 cycles.
+     - ``+test=workload`` over three or more consecutive tiles against the model. The ``LANES`` = 2 synthesis
+       and bench run is not built yet and stays open.
+   * - DR5
+     - medium
+     - A strobe activates a new AR coefficient during the lane phase of tile k. The smoother of tile k then
+       uses the new value against a P_p stored with the old one, and the output differs from the model. A
+       strobe during loading changed the geometry in the middle of a tile.
+     - Every tile copies the active configuration at its first beat and carries the copy to its last output
+       beat. Activation was later moved to the marked tile (second review, case 1).
+     - ``+test=config_strobe``
+   * - DR6
+     - high
+     - The strobe crossed as a toggle. With the toggle at 1, ``rt_rst_n`` alone clears it and the core sees a
+       strobe. ``core_rst_n`` alone clears the synchronizer and the edge register sees a strobe after
+       release, so a configuration goes active early.
+     - The strobe crosses as a level one ``rt_clk`` cycle long and the core acts on its rising edge. The edge
+       register loads the synchronizer output during a core reset and for three cycles after. The minimum
+       lengths are in the interface specification, section Resets.
+     - ``+test=slot_reset`` (the level in each cycle of its transfer), ``+test=core_reset``,
+       ``+test=rt_reset``, ``+test=both_resets`` from a random start state
+   * - DR7
+     - high
+     - Gating the handshakes with the asynchronously asserted root reset drops them in mid-cycle against a
+       fabric that times them synchronously. After release the first beat reaches a partition whose port
+       register is still in reset.
+     - Synchronous resets throughout. ``s_axis_tready`` and ``m_axis_tvalid`` come from flops that clear
+       with the logic and rise only after the deepest level of the reset tree has released.
+     - ``+test=first_after_reset``, and the assertion that both are low while any level of the reset tree is
+       asserted
+   * - DR8
+     - medium
+     - P in 16-bit fixed point, 40 dB SNR and a static channel. P_p rounds to 0 from symbol 2, K becomes 0 and
+       the smoother gain is 0/0. The error variance ends 8.5 dB worse than ideal.
+     - Every stored P is a uf16 with its own exponent. The reciprocal input is raised to 2^-47, K is 0 when
+       N is 0, and sigma^2 is raised to its least positive value.
+     - ``+test=numeric`` (40 dB static channel, an RB with N = 0, sigma^2 = 0), and the range study in the
+       plan
+   * - DR9
+     - high
+     - The first stage budget of 700 ps left out the derate on the unshared clock paths (about 50 ps) and the
+       skew budget, so every pipeline was about 14% short of stages.
+     - About 600 ps a stage inside a partition and 520 ps across its boundary, derived in the plan. Pipeline
+       neighbours sit under one H-tree branch.
+     - Placed and routed timing at SS with OCV and aging on the clock paths, and flat timing across the
+       hierarchy (runs/)
+   * - DR10
+     - high
+     - The SRAMs alone draw 1.44 W/mm^2 in a partition. At about 2.2 W/mm^2 with one source point per 50 um
+       bump, the top's drop came to 3.7% against a 2% share, while a partition used about 0.3% of its 1%.
+     - Split as 0.5% in a partition and 2.5% at the top. M8 and M9 straps run under the bumps, and the
+       sources are the strap points under each 16 um pad.
+     - Static IR drop at both levels with the bump map of the integration notes, and the sum of the two at
+       most 3% (runs/, after the first layouts)
+   * - DR11
+     - medium
+     - The recursion as first written put four dependent multiplies in the P loop, which needs 19 stages
+       against the 16-cycle bound.
+     - Rewritten with R = 1/D, so the loop holds one reciprocal and two multiplies, 13 stages.
+     - tests/unit/kalman_engine (a tap steps every 16 cycles), and placed timing of the engine at SS (runs/)
+   * - DR12
+     - medium
+     - In the MX and R180 copies, M4 pins need the copy's top edge at 24 nm modulo 48 nm and M6 pins at 32 nm
+       modulo 64 nm. Both cannot hold, so one layer's pins land 8 nm off track.
+     - Partition signal pins are on M4 alone. The spine edge still has room for all of them at two-track
+       pitch, as counted in the plan.
+     - Top-level routing with no router violation at any partition pin (runs/, after the first top route),
+       and the floorplan check in CI on pin layers
+   * - DR13
+     - low
+     - The north pin span was given as 80 um, wider than the 70 um spine. At two-track pitch on M5 and M7 it
+       needs about 57 um.
+     - Span corrected to about 57 um.
+     - Floorplan check in CI on pin edges and layers
+   * - DR14
+     - medium, no change
+     - Read as the planned size, the locked ``cells`` figure of 124,000 lets through a partition that is
+       already past the 110,000 cells that sign-off can hold on this machine.
+     - No change to the lock. ``cells`` is a ceiling at twice each level's estimate, because synthesis
+       settings alone move the count by half. The machine's capacity is held in the plan, and ``LANES`` is
+       chosen from the first synthesis.
+     - Cell counts of each level at the first synthesis (runs/)
+
+Second review
+-------------
+
+The revised plan and the interface specification were worked through again. The six cases below held
+against the plan as it stood, and each now has an outcome in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 38 24
+
+   * - case
+     - failing case
+     - outcome
+     - covered by
+   * - 1
+     - A configuration that switches at the slot strobe, which is asynchronous to the stream, could break the
+       framing or give a tile the wrong coefficients.
+     - Fixed. The staged configuration becomes active only when a tile marked in ``s_axis_tuser[2]`` is
+       accepted, and a marked tile waits for a slot event. The geometry is only ``rb_base``, so the framing
+       never changes. The rules are in the interface specification, section Configuration and the slot
+       strobe.
+     - ``+test=config_strobe``, ``+test=slot_reset``
+   * - 2
+     - A synchronous reset cannot reach the lanes and engines while their clock gates are closed.
+     - Fixed. Every functional clock-gate enable is ORed with the local reset. The 24-cycle minimum core
+       reset covers the reset tree, the gate opening and one gated edge.
+     - ``+test=both_resets`` from a random start state
+   * - 3
+     - Grid beats of the next tile sent ahead of the soft beats of the current one hold the load bank, and
+       the stream hangs.
+     - Settled as an interface rule. Every beat of a tile comes before the first beat of the next tile, and
+       the kinds may come in any order within a tile.
+     - ``+test=backtoback``, with several orders within a tile
+   * - 4
+     - The starting state of the filter on each tile, and the source of q, were not defined.
+     - Specified. Each tile restarts at symbol 0 from the prior of symbol 0 with P0, a = 1 and q = 0. P0 and
+       q are configuration fields.
+     - ``+test=numeric``, ``+test=workload``
+   * - 5
+     - Smoother reads in fixed slots collide with forward writes when a tile starts late.
+     - Fixed. A smoother read is issued only where it ends before the next write window, and freely while no
+       tile is in its lane or forward phase. The SRAM wrapper asserts one request per cycle.
+     - ``+test=backpressure``, ``+test=random`` with late tile starts, and the wrapper assertion
+   * - 6
+     - A single exponent per tile cannot hold P, which spans about 2^21 within a tile.
+     - Option removed. Every stored P_f, P_p and P_s is a uf16 with its own exponent (2^-47 to 2^16).
+     - ``+test=numeric``, and the range study
+
+Open items
+----------
+
+- The ``LANES`` = 2 synthesis and bench run (DR4) is not built.
+- Static IR drop at both levels (DR10) and top-level routing at the partition pins (DR12) wait for the first
+  layouts.
