@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+import math
+import sys
+from dataclasses import dataclass, replace
+from pathlib import Path
+
+import numpy as np
+
+import ce_model as model
+from ce_model import Beat, Config, KIND_GRID, KIND_SOFT, KIND_PRIOR
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+CHANNEL_POWER = 0.5             # E|h|^2 of one layer
+RECEIVED_POWER = 2 * CHANNEL_POWER
+MOBILE_A = 0.967                # about 500 km/h at 3.5 GHz, 30 kHz subcarriers
+
+
+# NUMBER FORMATS
+
+def to_uf16(value):
+    """Nearest uf16 code of a non-negative real; zero stays zero, tiny values take the least positive code."""
+    if value <= 0:
+        return 0
+    exponent = math.floor(math.log2(value))
+    fraction = round((value / 2.0 ** exponent - 1) * 1024)
+    if fraction == 1024:
+        fraction = 0
+        exponent += 1
+    biased = exponent + 48
+    if biased < 1:
+        return 1 << 10
+    if biased > 63:
+        return 0xFFFF
+    return (biased << 10) | fraction
+
+
+def uf16_value(word):
+    exponent = (word >> 10) & 63
+    if exponent == 0:
+        return 0.0
+    return (1 + (word & 1023) / 1024) * 2.0 ** (exponent - 48)
+
+
+def a_word(value):
+    return max(0, min(65535, round(value * 65536)))
+
+
+def quantize(values, fraction_bits, bits):
+    """Round real values to a signed fixed-point format, saturated to its width."""
+    scaled = np.rint(np.asarray(values) * (1 << fraction_bits))
+    return np.clip(scaled, -(1 << (bits - 1)), (1 << (bits - 1)) - 1).astype(np.int64)
+
+
+# STIMULUS
+
+@dataclass(frozen=True)
+class Scene:
+    snr_db: float = 20.0
+    a: float = MOBILE_A         # AR coefficient of the true channel, 1 for a static one
+    prior_error: float = 0.1    # prior error power over channel power; None for a fresh prior (zero, P0 = power)
+    modulation: str = "qpsk"
+    zero_means: tuple = ()      # (RB, layer, first symbol, last symbol) with all-zero means and variances
+    rb_base: int = 0
+
+    def noise_power(self):
+        return RECEIVED_POWER / 10 ** (self.snr_db / 10)
+
+    def prior_power(self):
+        if self.prior_error is None:
+            return CHANNEL_POWER
+        return self.prior_error * CHANNEL_POWER
+
+    def config(self):
+        static = self.a >= 1.0
+        return Config(a=a_word(self.a),
+                      sigma2=to_uf16(self.noise_power()),
+                      q=0 if static else to_uf16((1 - self.a ** 2) * CHANNEL_POWER),
+                      p0=to_uf16(self.prior_power()),
+                      rb_base=self.rb_base)
+
+
+def complex_normal(rng, shape, power):
+    return math.sqrt(power / 2) * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape))
+
+
+def constellation(modulation):
+    if modulation == "qpsk":
+        levels = np.array([-1.0, 1.0])
+    else:
+        levels = np.array([-3.0, -1.0, 1.0, 3.0])
+    points = (levels[:, None] + 1j * levels[None, :]).ravel()
+    return points / np.sqrt(np.mean(np.abs(points) ** 2))
+
+
+def make_tile(rng, scene):
+    """One tile of stimulus and its true channel h[antenna, layer, RB, symbol]."""
+    shape = (model.ANTENNAS, model.LAYERS, model.RB_PER_TILE)
+
+    # true channel, AR(1) over symbols
+    channel = np.empty(shape + (model.SYMBOLS,), dtype=complex)
+    channel[..., 0] = complex_normal(rng, shape, CHANNEL_POWER)
+    drive = max(0.0, 1 - scene.a ** 2) * CHANNEL_POWER
+    for symbol in range(1, model.SYMBOLS):
+        channel[..., symbol] = scene.a * channel[..., symbol - 1] + complex_normal(rng, shape, drive)
+
+    # transmitted symbols, and soft means as the posterior of a detector at 4 to 16 dB per RE
+    points = constellation(scene.modulation)
+    sent = points[rng.integers(len(points), size=(model.RE_PER_TILE, model.LAYERS))]
+    detector_noise = 10 ** (-rng.uniform(0.4, 1.6, size=sent.shape))
+    observed = sent + complex_normal(rng, sent.shape, 1.0) * np.sqrt(detector_noise)
+    metric = -np.abs(observed[..., None] - points) ** 2 / detector_noise[..., None]
+    posterior = np.exp(metric - metric.max(axis=-1, keepdims=True))
+    posterior /= posterior.sum(axis=-1, keepdims=True)
+    mean = posterior @ points
+    variance = np.maximum(posterior @ np.abs(points) ** 2 - np.abs(mean) ** 2, 0.0)
+
+    mean_i = quantize(mean.real, 6, 8)
+    mean_q = quantize(mean.imag, 6, 8)
+    variance_word = np.clip(np.rint(variance * 4096), 0, 65535).astype(np.int64)
+    for rb, layer, first, last in scene.zero_means:
+        for symbol in range(first, last + 1):
+            start = model.SC_PER_TILE * symbol + model.SC_PER_RB * rb
+            span = slice(start, start + model.SC_PER_RB)
+            mean_i[span, layer] = 0
+            mean_q[span, layer] = 0
+            variance_word[span, layer] = 0
+
+    # received grid
+    element = np.arange(model.RE_PER_TILE)
+    symbol_of = element // model.SC_PER_TILE
+    rb_of = element % model.SC_PER_TILE // model.SC_PER_RB
+    per_element = channel[:, :, rb_of, symbol_of]
+    received = np.einsum("aln,nl->an", per_element, sent)
+    received += complex_normal(rng, received.shape, scene.noise_power())
+    grid_i = quantize(received.real, 12, 16)
+    grid_q = quantize(received.imag, 12, 16)
+
+    # priors
+    if scene.prior_error is None:
+        prior = np.zeros_like(channel)
+    else:
+        prior = channel + complex_normal(rng, channel.shape, scene.prior_power())
+    prior_i = quantize(prior.real, 14, 16)
+    prior_q = quantize(prior.imag, 14, 16)
+
+    tile = model.TileData(
+        grid=[list(zip(grid_i[antenna].tolist(), grid_q[antenna].tolist())) for antenna in range(model.ANTENNAS)],
+        mean=[[(int(mean_i[n, 0]), int(mean_q[n, 0])), (int(mean_i[n, 1]), int(mean_q[n, 1]))]
+              for n in range(model.RE_PER_TILE)],
+        variance=[[int(variance_word[n, 0]), int(variance_word[n, 1])] for n in range(model.RE_PER_TILE)],
+        prior=[[[list(zip(prior_i[antenna, layer, rb].tolist(), prior_q[antenna, layer, rb].tolist()))
+                 for rb in range(model.RB_PER_TILE)]
+                for layer in range(model.LAYERS)]
+               for antenna in range(model.ANTENNAS)])
+    return tile, channel
+
+
+# BEAT ORDER
+
+def arrange(by_kind, kinds, mark):
+    """Beats of one tile taken from each kind's list in the given kind sequence; the mark goes on the first."""
+    taken = {kind: 0 for kind in by_kind}
+    beats = []
+    for kind in kinds:
+        beats.append(Beat(kind, 0, by_kind[kind][taken[kind]]))
+        taken[kind] += 1
+    assert all(taken[kind] == len(by_kind[kind]) for kind in by_kind)
+    beats[0] = beats[0]._replace(mark=int(mark))
+    return beats
+
+
+def runs(*parts):
+    """Kind sequence from (kind, count) runs."""
+    return [kind for kind, count in parts for _ in range(count)]
+
+
+NATURAL = runs((KIND_GRID, 252), (KIND_SOFT, 32), (KIND_PRIOR, 42))
+
+
+def round_robin(order):
+    counts = {kind: model.BEATS_OF_KIND[kind] for kind in order}
+    kinds = []
+    while any(counts.values()):
+        for kind in order:
+            if counts[kind]:
+                kinds.append(kind)
+                counts[kind] -= 1
+    return kinds
+
+
+def shuffled(rng):
+    kinds = NATURAL.copy()
+    rng.shuffle(kinds)
+    return [int(kind) for kind in kinds]
+
+
+def insert_configs(beats, placements):
+    """Insert configuration beats at positions inside a tile's beat list, never before its first beat."""
+    for position, beat in sorted(placements, key=lambda item: item[0], reverse=True):
+        assert position >= 1
+        beats.insert(position, beat)
+    return beats
+
+
+# CASES
+
+def case_workload(rng):
+    scene = Scene(snr_db=20.0, rb_base=24)
+    beats = [model.config_beat(scene.config())]
+    for number in range(6):
+        tile, _ = make_tile(rng, replace(scene, modulation="qpsk" if number % 2 == 0 else "qam16"))
+        beats += arrange(model.tile_beats(tile), NATURAL, mark=number == 0)
+    return beats
+
+
+def case_backtoback(rng):
+    def config(snr_db, a, prior_error, rb_base):
+        return Scene(snr_db=snr_db, a=a, prior_error=prior_error, rb_base=rb_base).config()
+
+    replaced = config(10.0, 0.99, 0.3, 100)
+    first = config(20.0, MOBILE_A, 0.1, 7)
+    unused = [config(30.0, 0.9, 0.05, 300), config(15.0, 0.95, 0.2, 45), config(25.0, 0.98, 0.1, 200),
+              config(5.0, 0.8, 0.5, 400)]
+    second = config(18.0, 0.93, 0.15, 509)
+
+    # tile 0, marked: all priors, all soft, then grid
+    beats = [model.config_beat(replaced), model.config_beat(first)]
+    tile, _ = make_tile(rng, Scene(a=first.a / 65536))
+    kinds = runs((KIND_PRIOR, 42), (KIND_SOFT, 32), (KIND_GRID, 252))
+    tile_beats = arrange(model.tile_beats(tile), kinds, mark=True)
+    beats += insert_configs(tile_beats, [(10, model.config_beat(unused[0])), (80, model.config_beat(unused[1]))])
+    beats.append(model.config_beat(unused[1]))
+
+    # tile 1, unmarked: soft, prior and grid in turn
+    tile, _ = make_tile(rng, Scene(a=first.a / 65536))
+    tile_beats = arrange(model.tile_beats(tile), round_robin([KIND_SOFT, KIND_PRIOR, KIND_GRID]), mark=False)
+    beats += insert_configs(tile_beats, [(3, model.config_beat(unused[2]))])
+    beats.append(model.config_beat(second))
+
+    # tile 2, marked: soft and prior runs in the middle of the grid
+    tile, _ = make_tile(rng, Scene(a=second.a / 65536))
+    kinds = runs((KIND_GRID, 100), (KIND_SOFT, 32), (KIND_PRIOR, 42), (KIND_GRID, 152))
+    tile_beats = arrange(model.tile_beats(tile), kinds, mark=True)
+    beats += insert_configs(tile_beats, [(1, model.config_beat(unused[3])), (150, model.config_beat(unused[3]))])
+    return beats
+
+
+def case_config_strobe(rng):
+    scenes = [Scene(snr_db=20.0, a=MOBILE_A, prior_error=0.1, rb_base=0),
+              Scene(snr_db=12.0, a=0.92, prior_error=0.3, rb_base=51),
+              None,
+              Scene(snr_db=28.0, a=0.995, prior_error=0.02, rb_base=510),
+              Scene(snr_db=6.0, a=0.85, prior_error=0.6, rb_base=130)]
+    marked = [True, True, False, True, False]
+    beats = []
+    active = None
+    for number in range(5):
+        if scenes[number] is not None:
+            beats.append(model.config_beat(scenes[number].config()))
+            if marked[number]:
+                active = scenes[number]
+        tile, _ = make_tile(rng, active)
+        beats += arrange(model.tile_beats(tile), NATURAL, mark=marked[number])
+    return beats
+
+
+def case_numeric(rng):
+    static = Scene(snr_db=40.0, a=1.0, prior_error=0.02, rb_base=60)
+    floored = replace(static, snr_db=40.0, a=0.999, rb_base=61)
+    beats = [model.config_beat(static.config())]
+
+    tile, _ = make_tile(rng, static)
+    beats += arrange(model.tile_beats(tile), NATURAL, mark=True)
+
+    # RB 1 has no soft information in any symbol, RB 2 layer 0 loses it for four symbols
+    gaps = replace(static, zero_means=((1, 0, 0, 13), (1, 1, 0, 13), (2, 0, 4, 7)))
+    tile, _ = make_tile(rng, gaps)
+    beats += arrange(model.tile_beats(tile), NATURAL, mark=False)
+
+    beats.append(model.config_beat(replace(floored.config(), sigma2=0)))
+    tile, _ = make_tile(rng, floored)
+    beats += arrange(model.tile_beats(tile), NATURAL, mark=True)
+    return beats
+
+
+def case_short(rng):
+    scene = Scene(snr_db=20.0, rb_base=300)
+    beats = [model.config_beat(scene.config())]
+    for number in range(2):
+        tile, _ = make_tile(rng, scene)
+        beats += arrange(model.tile_beats(tile), NATURAL, mark=number == 0)
+    return beats
+
+
+def random_config(rng):
+    return Config(a=int(rng.choice([0, 65535, int(rng.integers(0, 65536)), int(rng.integers(55000, 65536))])),
+                  sigma2=0x03FF if rng.random() < 0.25 else int(rng.integers(20 << 10, 50 << 10)),
+                  q=int(rng.choice([0, int(rng.integers(25 << 10, 48 << 10))])),
+                  p0=int(rng.integers(30 << 10, 50 << 10)),
+                  rb_base=int(rng.integers(0, 512)))
+
+
+def case_random(rng):
+    beats = [model.config_beat(random_config(rng), filler=int(rng.integers(1 << 62)))]
+    for number in range(4):
+        scene = Scene(snr_db=float(rng.uniform(0.0, 40.0)), a=float(rng.uniform(0.8, 1.0)),
+                      prior_error=float(rng.uniform(0.01, 1.0)), modulation=str(rng.choice(["qpsk", "qam16"])))
+        tile, _ = make_tile(rng, scene)
+        by_kind = model.tile_beats(tile, soft_filler=(int(rng.integers(1 << 62)) << 400) | 0x5A5A)
+        tile_beats = arrange(by_kind, shuffled(rng), mark=number in (0, 2))
+
+        # marks on beats other than a tile's first are ignored
+        for position in rng.choice(np.arange(1, model.TILE_BEATS), size=3, replace=False):
+            tile_beats[position] = tile_beats[position]._replace(mark=1)
+
+        placements = [(int(rng.integers(1, model.TILE_BEATS)),
+                       model.config_beat(random_config(rng), filler=int(rng.integers(1 << 62)) << 300))
+                      for _ in range(int(rng.integers(0, 3)))]
+        beats += insert_configs(tile_beats, placements)
+        beats += [model.config_beat(random_config(rng)) for _ in range(int(rng.integers(0, 3)))]
+    return beats
+
+
+CASE_LIST = [
+    ("workload", case_workload, 101,
+     "six tiles at 20 dB on a mobile channel after one configuration beat, each tile in the order grid, soft, prior."),
+    ("backtoback", case_backtoback, 102,
+     "three tiles with long runs of prior and soft beats, interleaved kinds and configuration beats "
+     "between and inside tiles."),
+    ("config_strobe", case_config_strobe, 103,
+     "five tiles with new configurations before tiles 1, 3 and 4, where tile 4 is unmarked and keeps "
+     "the configuration of tile 3."),
+    ("numeric", case_numeric, 104,
+     "three tiles: a static channel at 40 dB, RBs with all-zero soft symbols (N = 0), and sigma^2 = 0."),
+    ("short", case_short, 105,
+     "two tiles at 20 dB for the reset runs."),
+    ("random", case_random, 112,
+     "four tiles with random kind order, random configurations and marks on tiles 0 and 2."),
+]
+
+
+# CASE FILES
+
+def stim_word(beat):
+    return ((beat.mark << 2 | beat.kind) << 1024) | beat.data
+
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
+
+
+def read_case(folder):
+    beats = [Beat(word >> 1024 & 3, word >> 1026 & 1, word & ((1 << 1024) - 1))
+             for word in read_hex(folder / "stim.hex")]
+    expected = [model.OutBeat(word & ((1 << 128) - 1), word >> 128 & 1) for word in read_hex(folder / "expect.hex")]
+    lengths = read_hex(folder / "length.hex")
+    return beats, expected, lengths
+
+
+def write_case(name, description, beats):
+    outputs = model.run(beats)
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+    header = f"// generated by model/make_cases.py: {name}, {description}\n"
+    (folder / "stim.hex").write_text(header + "".join(f"{stim_word(beat):0257x}\n" for beat in beats))
+    (folder / "expect.hex").write_text(header + "".join(f"{beat.last << 128 | beat.data:033x}\n"
+                                                        for beat in outputs))
+    (folder / "length.hex").write_text(header + f"{len(beats):08x}\n{len(outputs):08x}\n")
+    return len(beats), len(outputs)
+
+
+def main():
+    for name, build, seed, description in CASE_LIST:
+        beats = build(np.random.default_rng(seed))
+        stim_count, expect_count = write_case(name, description, beats)
+        tiles = expect_count // model.OUT_BEATS
+        print(f"{name:14s} {tiles} tiles  {stim_count:5d} stim beats  {expect_count:5d} expected beats")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
