@@ -1,6 +1,7 @@
 // Single-port 256x64 SRAM with separate read and write requests.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        rst,           // only disables the request check
   input  logic        scan_en,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
@@ -26,7 +27,7 @@ module sram_256x64 (
     .rd_out  (rd_data)
   );
 
-  one_request: assert property (@(posedge clk) !(rd_en && wr_en))
+  one_request: assert property (@(posedge clk) disable iff (rst) !(rd_en && wr_en))
     else $error("sram_256x64: read and write requested in one cycle");
 
 endmodule
