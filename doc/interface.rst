@@ -109,8 +109,10 @@ Top ports
      - scan chain outputs, numbered as ``scan_in``; driven low until the chains are stitched
 
 Both streams follow AXI4-Stream. A beat is transferred in a cycle where valid and ready are both high. Once
-``m_axis_tvalid`` is high it stays high, with the beat unchanged, until the beat is taken. ``s_axis_tready``
-may fall in any cycle, and ``s_axis_tvalid`` may fall without a transfer.
+a valid is high it stays high, with the beat unchanged, until the beat is taken, on the input stream as on the
+output stream. ``s_axis_tready`` may fall in any cycle. The block reads the beat that waits on the input
+stream before it raises ``s_axis_tready`` at a tile boundary (see the slot rule below), so a source that
+withdraws a beat breaks the slot rule.
 
 Input beats
 -----------
@@ -213,7 +215,10 @@ The slot strobe arrives on ``rt_slot`` in the ``rt_clk`` domain. The block widen
 slot event. A slot event sets the slot flag. The first beat of a marked tile is accepted only while the slot
 flag is set, and accepting it clears the flag. So every marked tile waits for a slot event that came after the
 previous marked tile started, and a configuration change always lands on the marked tile that the user chose.
-Unmarked tiles never wait. Slot events while the flag is already set are merged.
+Unmarked tiles never wait, but the first beat of any tile, and a configuration beat between tiles, may be
+accepted one or two cycles later than within a tile while the block reads whether it is marked. Slot events
+while the flag is already set are merged, and a slot event in the cycle where a marked tile takes the flag
+sets it again.
 
 Output beats
 ------------
@@ -363,11 +368,14 @@ the partition. Timing below is given at the partition pins.
    * - ``bc_prior_rd``, ``bc_prior_sram``, ``bc_prior_addr``
      - in
      - 1, 2, 8
-     - prior read; the word at address 128 bank + 8s + 4l + t of prior SRAM r loads lane t's next prior of layer l
-   * - ``bc_grid_rd``, ``bc_grid_addr``
+     - prior read; the word at address 128 bank + 8s + 4l + t of prior SRAM r loads the next prior of layer l
+       of the lane that serves antenna t (lane t mod ``LANES``)
+   * - ``bc_grid_rd``, ``bc_grid_addr``, ``bc_group``
      - in
-     - 1, 8
-     - grid read in bank ``bc_bank`` by every lane, for the next four lane cycles
+     - 1, 8, 1
+     - grid read in bank ``bc_bank`` by every lane, for the next four lane cycles, from the SRAM of antenna
+       lane + 2 ``bc_group``; ``bc_group`` is the group of the grid reads, changes after the last grid read of
+       one window and no later than the first grid read of the next, and is always 0 at ``LANES`` = 4
    * - ``bc_valid``, ``bc_layer``, ``bc_odd``, ``bc_first``, ``bc_last``, ``bc_rb``, ``bc_sym``
      - in
      - 1, 1, 1, 1, 1, 2, 4
@@ -396,16 +404,25 @@ lies in SRAM n mod 2 of the bank, at address n / 2.
 Lane phase
 ----------
 
-A tile's lane phase is 8 prior reads for RB 0 of symbol 0, then 1008 lane cycles without a gap: symbol 0 to
-13, RB 0 to 2, subcarrier 0 to 11, layer 0 then 1. Every partition sees the same lane cycle at the same
-clock edge. The grid word of subcarriers 2m and 2m+1 is read two cycles before the lane cycle of subcarrier 2m,
-layer 0. During RB window r of symbol s the top reads the 8 priors of the next window (RB r+1 of symbol s, or
-RB 0 of symbol s+1) in the window's first 8 cycles, in the order l, t. A lane's prior registers are double
-buffered and switch at ``bc_first``.
+The partition has ``LANES`` estimation lanes and ``LANES``/2 Kalman engines. ``LANES`` is 2, chosen from
+the first synthesis (the plan gives the counts), and 4 is the other legal value. At ``LANES`` = 2, lane a serves
+local antenna a in antenna group 0 and antenna a+2 in group 1. At ``LANES`` = 4 there is one group and lane a
+serves antenna a.
+
+A tile's lane phase is 2 ``LANES`` prior reads for the first RB window, then 504 x 2 x 4 / ``LANES`` lane
+cycles without a gap (2016 at ``LANES`` = 2): symbol 0 to 13, antenna group, RB 0 to 2, subcarrier 0 to 11,
+layer 0 then 1. An RB window is the 24 lane cycles of one symbol, group and RB. Every partition sees the same
+lane cycle at the same clock edge. The grid word of subcarriers 2m and 2m+1 is read two cycles before the
+lane cycle of subcarrier 2m, layer 0, from the SRAM of the antenna that each lane serves in that group.
+During each RB window the top reads the 2 ``LANES`` priors of the next window in the window's first cycles,
+in the order l, then lane. A lane's prior registers are double buffered and switch at ``bc_first``. The
+normalizer N(l, r, s) is the same for both groups and is sent with every window.
 
 When an RB window closes, each lane's two sums go to its engine together with the two priors and N. Engine e
-serves lanes 2e and 2e+1. It starts its four steps of the window in four consecutive cycles, engine 1 four
-cycles after engine 0, so the eight state writes of RB r reach state SRAM r in eight consecutive cycles.
+serves lanes 2e and 2e+1, which is 12 taps a group, so at ``LANES`` = 2 the one engine serves 24 taps in two
+rounds. An engine starts its four steps of the window in four consecutive cycles, and at ``LANES`` = 4 engine
+1 starts four cycles after engine 0, so the state writes of a window reach state SRAM r in 2 ``LANES``
+consecutive cycles.
 
 A tile's lane phase starts only when its grid, soft and prior banks are full and its state bank is free,
 which is when every output beat of the tile that used that bank two tiles earlier has been accepted by the
@@ -433,7 +450,7 @@ Requests that meet on one resource
        same latency; a deferred write keeps ``s_axis_tready`` low
    * - state SRAM r
      - forward writes, smoother reads
-     - writes come in windows of 8 consecutive cycles, whose start is known 16 cycles ahead; a smoother read is
+     - writes come in windows of 2 ``LANES`` consecutive cycles, whose start is known 16 cycles ahead; a smoother read is
        issued only where it ends before the next window, and freely while no tile is in its lane or forward phase
    * - output link
      - four partitions' beats
@@ -446,7 +463,8 @@ Flow control
 beat at least 3), while the load bank that the beat needs is in use, while a marked tile waits for its slot
 event, and while any level of the reset tree is asserted. The lane phase never stalls inside a tile. Output
 back-pressure only delays the start of later tiles. With input offered in every cycle and ``m_axis_tready``
-high, tiles come out about every 1016 cycles.
+high, tiles come out about every 2020 cycles at ``LANES`` = 2 (1016 at ``LANES`` = 4). The throughput limit is
+5% over the lane phase: 2117 cycles at ``LANES`` = 2 and 1058 at ``LANES`` = 4.
 
 Resets
 ------

@@ -11,11 +11,16 @@ package ce_pkg;
   localparam int PARTS        = 4;
   localparam int ANT_PER_PART = 4;
 
+  // SIZING
+  localparam int LANES        = 2;                           // lanes per partition, 2 or 4
+  localparam int ENGINES      = LANES / 2;
+  localparam int GROUPS       = ANT_PER_PART / LANES;        // antenna groups a lane serves in turn
+
   // BEAT COUNTS A TILE
   localparam int GRID_BEATS   = RE_PER_TILE / 2;             // 252
   localparam int SOFT_BEATS   = 32;
   localparam int PRIOR_BEATS  = 42;
-  localparam int LANE_CYCLES  = RE_PER_TILE * LAYERS;        // 1008
+  localparam int LANE_CYCLES  = RE_PER_TILE * LAYERS * GROUPS;   // 2016 at two lanes
   localparam int OUT_BEATS    = 672;
 
   // s_axis_tuser

@@ -1,0 +1,498 @@
+// Input port registers, beat decode, tile load sequencing and the write paths to the soft SRAMs and partitions.
+module in_parser (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               ports_enable,
+  input  logic               test_enable,
+
+  // INPUT STREAM
+  input  logic               s_axis_tvalid,
+  output logic               s_axis_tready,
+  input  logic [1023:0]      s_axis_tdata,
+  input  logic [2:0]         s_axis_tuser,
+
+  // TILE LOAD
+  input  logic [1:0]         bank_empty,
+  input  logic               slot_flag,
+  output logic               load_claim,     // first beat of a tile
+  output logic               load_mark,
+  output logic               load_full,      // last write of the tile issued
+  output logic               load_bank,
+  output logic               slot_take,
+  output logic               cfg_write,
+  output logic [72:0]        cfg_data,
+
+  // PRIOR READS AT THE ISSUE POINT
+  input  logic               prior_rd,
+  input  logic [1:0]         prior_sram,
+
+  // SOFT WRITES
+  output logic               soft_wr_en,
+  output logic               soft_wr_bank,
+  output logic [7:0]         soft_wr_addr,
+  output logic [1:0][63:0]   soft_wr_data,
+
+  // PARTITION PINS
+  output logic [3:0]         wr_grid_en,
+  output logic [3:0]         wr_grid_bank,
+  output logic [3:0][7:0]    wr_grid_addr,
+  output logic [3:0][255:0]  wr_grid_data,
+  output logic [3:0][2:0]    wr_prior_en,
+  output logic [3:0][23:0]   wr_prior_addr,
+  output logic [3:0][95:0]   wr_prior_data
+);
+
+  import ce_pkg::*;
+
+  // BEAT BUFFER
+  // The port register takes a beat whenever tready is high, so tready is computed a cycle ahead:
+  // it stays high while the port or the hold register is free, and the hold register catches the
+  // beat behind one that occupies the work register for several cycles.
+  logic          boundary_ready;
+  logic          port_valid;
+  logic          hold_valid;
+  logic          work_valid;
+  logic [1026:0] port_beat;          // {tuser, tdata}
+  logic [1026:0] hold_beat;
+  logic [1026:0] work_beat;
+  logic          accept;
+  logic          work_done;
+  logic          work_free;
+  logic          work_load;
+  logic          hold_load;
+  logic          port_stays;
+  logic          port_valid_next;
+  logic          hold_valid_next;
+  logic          port_clk;
+  logic          hold_clk;
+  logic          work_clk;
+
+  assign accept     = s_axis_tvalid & s_axis_tready;
+  assign work_free  = ~work_valid | work_done;
+  assign work_load  = work_free & (hold_valid | port_valid);
+  assign port_stays = port_valid & hold_valid & ~work_free;
+  assign hold_load  = port_valid & (hold_valid ? work_free : ~work_free);
+
+  assign port_valid_next = accept | port_stays;
+  assign hold_valid_next = hold_valid ? (~work_free | port_valid) : (port_valid & ~work_free);
+
+  always_ff @(posedge clk) begin
+    s_axis_tready <= ports_enable & ~(port_valid_next & hold_valid_next) & boundary_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      hold_valid <= 1'b0;
+      work_valid <= 1'b0;
+    end else begin
+      port_valid <= port_valid_next;
+      hold_valid <= hold_valid_next;
+      work_valid <= work_free ? (hold_valid | port_valid) : 1'b1;
+    end
+  end
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (s_axis_tready | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (work_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_beat <= {s_axis_tuser, s_axis_tdata};
+  end
+
+  always_ff @(posedge hold_clk) begin
+    hold_beat <= port_beat;
+  end
+
+  always_ff @(posedge work_clk) begin
+    work_beat <= hold_valid ? hold_beat : port_beat;
+  end
+
+  // PORT TILE COUNT
+  // The slot check is made here and not at the work register, because the port and hold registers
+  // take up to two beats ahead of it. At a tile boundary tready rises only with the slot flag set,
+  // or for a beat already waiting on the stream that opens no marked tile. That beat stays offered
+  // unchanged until taken, so it is safe to read it one cycle before the handshake.
+  logic       in_grid;
+  logic       in_soft;
+  logic       in_prior;
+  logic       in_config;
+  logic       in_mark;
+  logic [7:0] port_grid_count;       // beats of the open tile accepted, per kind
+  logic [5:0] port_soft_count;
+  logic [5:0] port_prior_count;
+  logic       port_boundary;         // no beat of the next tile accepted yet
+  logic       grid_closes;           // one more beat of this kind completes the tile
+  logic       soft_closes;
+  logic       prior_closes;
+  logic       port_tile_done;
+  logic       boundary_next;
+  logic       waiting_unmarked;
+
+  assign in_grid   = s_axis_tuser[1:0] == 2'(KIND_GRID);
+  assign in_soft   = s_axis_tuser[1:0] == 2'(KIND_SOFT);
+  assign in_prior  = s_axis_tuser[1:0] == 2'(KIND_PRIOR);
+  assign in_config = s_axis_tuser[1:0] == 2'(KIND_CONFIG);
+  assign in_mark   = s_axis_tuser[2];
+
+  assign grid_closes  = (port_grid_count == 8'(GRID_BEATS - 1)) & (port_soft_count == 6'(SOFT_BEATS)) &
+                        (port_prior_count == 6'(PRIOR_BEATS));
+  assign soft_closes  = (port_grid_count == 8'(GRID_BEATS)) & (port_soft_count == 6'(SOFT_BEATS - 1)) &
+                        (port_prior_count == 6'(PRIOR_BEATS));
+  assign prior_closes = (port_grid_count == 8'(GRID_BEATS)) & (port_soft_count == 6'(SOFT_BEATS)) &
+                        (port_prior_count == 6'(PRIOR_BEATS - 1));
+
+  assign port_tile_done   = accept & ((in_grid & grid_closes) | (in_soft & soft_closes) | (in_prior & prior_closes));
+  assign boundary_next    = port_tile_done | (port_boundary & ~(accept & ~in_config));
+  assign waiting_unmarked = s_axis_tvalid & ~s_axis_tready & (in_config | ~in_mark);
+  assign boundary_ready   = ~boundary_next | slot_flag | waiting_unmarked;
+
+  assign slot_take = accept & port_boundary & ~in_config & in_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_grid_count  <= '0;
+      port_soft_count  <= '0;
+      port_prior_count <= '0;
+    end else if (port_tile_done) begin
+      port_grid_count  <= '0;
+      port_soft_count  <= '0;
+      port_prior_count <= '0;
+    end else if (accept) begin
+      if (in_grid) begin
+        port_grid_count <= port_grid_count + 8'd1;
+      end
+      if (in_soft) begin
+        port_soft_count <= port_soft_count + 6'd1;
+      end
+      if (in_prior) begin
+        port_prior_count <= port_prior_count + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_boundary <= 1'b1;
+    end else begin
+      port_boundary <= boundary_next;
+    end
+  end
+
+  // BEAT DECODE
+  logic [1023:0] data;
+  logic          mark;
+  logic          is_grid;
+  logic          is_soft;
+  logic          is_prior;
+  logic          is_config;
+
+  assign data      = work_beat[1023:0];
+  assign mark      = work_beat[1026];
+  assign is_grid   = work_beat[1025:1024] == 2'(KIND_GRID);
+  assign is_soft   = work_beat[1025:1024] == 2'(KIND_SOFT);
+  assign is_prior  = work_beat[1025:1024] == 2'(KIND_PRIOR);
+  assign is_config = work_beat[1025:1024] == 2'(KIND_CONFIG);
+
+  // TILE LOAD STATE
+  logic            tile_open;
+  logic [7:0]      grid_count;       // beats of the load tile written, per kind
+  logic [5:0]      soft_count;
+  logic [5:0]      prior_count;
+  logic [1:0]      prior_phase;      // prior_count mod 3
+  logic [2:0]      soft_step;
+  logic [2:0][1:0] prior_written;    // writes of this beat, per RB SRAM
+  logic [2:0][6:0] prior_addr;       // next address in the bank, per RB SRAM
+
+  logic            first;
+  logic            kind_full;
+  logic            go;
+  logic            soft_last;
+  logic            prior_last;
+  logic            tile_complete;
+  logic [2:0]      prior_write;
+  logic [2:0][2:0] prior_item;       // prior of the slice that goes to each RB SRAM
+
+  assign first     = ~tile_open & ~is_config;
+  assign kind_full = (is_grid  & (grid_count  == 8'(GRID_BEATS))) |
+                     (is_soft  & (soft_count  == 6'(SOFT_BEATS))) |
+                     (is_prior & (prior_count == 6'(PRIOR_BEATS)));
+
+  // A beat of a kind that is already complete belongs to the next tile and waits for this one.
+  // The slot flag was checked when the first beat was accepted at the port.
+  always_comb begin
+    if (!work_valid) begin
+      go = 1'b0;
+    end else if (is_config) begin
+      go = 1'b1;
+    end else if (first) begin
+      go = bank_empty[load_bank];
+    end else begin
+      go = ~kind_full;
+    end
+  end
+
+  // SOFT SEQUENCE
+  // The last soft beat carries RE 496 to 503 only, so it stops after four write cycles.
+  assign soft_last = soft_step == ((soft_count == 6'(SOFT_BEATS - 1)) ? 3'd3 : 3'd7);
+
+  // PRIOR SEQUENCE
+  // Prior e = 8b + i of beat b goes to SRAM e mod 3, so SRAM r takes items i0, i0 + 3 and i0 + 6
+  // (below 8) with i0 = (r - 8b) mod 3, and its addresses simply count up through the tile.
+  logic [1:0] beat_offset;
+
+  always_comb begin
+    case (prior_phase)
+      2'd1:    beat_offset = 2'd2;
+      2'd2:    beat_offset = 2'd1;
+      default: beat_offset = 2'd0;
+    endcase
+  end
+
+  always_comb begin
+    prior_last = 1'b1;
+    for (int r = 0; r < 3; r++) begin
+      logic [1:0] first_item;
+      logic [1:0] items;
+      logic       pending;
+      logic       blocked;
+
+      first_item = 2'((r + 3 - int'(beat_offset)) % 3);
+      items      = (first_item == 2'd2) ? 2'd2 : 2'd3;
+      pending    = prior_written[r] < items;
+      blocked    = prior_rd & (prior_sram == 2'(r));
+      prior_write[r] = go & is_prior & pending & ~blocked;
+      prior_item[r]  = 3'(first_item) + 3'd3 * 3'(prior_written[r]);
+      if (pending && !(prior_write[r] && prior_written[r] + 2'd1 == items)) begin
+        prior_last = 1'b0;
+      end
+    end
+  end
+
+  // BEAT AND TILE COMPLETION
+  logic grid_will_fill;
+  logic soft_will_fill;
+  logic prior_will_fill;
+
+  assign work_done = go & (is_config | is_grid | (is_soft & soft_last) | (is_prior & prior_last));
+
+  assign grid_will_fill  = is_grid  ? (grid_count  == 8'(GRID_BEATS - 1))  : (grid_count  == 8'(GRID_BEATS));
+  assign soft_will_fill  = is_soft  ? (soft_count  == 6'(SOFT_BEATS - 1))  : (soft_count  == 6'(SOFT_BEATS));
+  assign prior_will_fill = is_prior ? (prior_count == 6'(PRIOR_BEATS - 1)) : (prior_count == 6'(PRIOR_BEATS));
+  assign tile_complete   = work_done & ~is_config & grid_will_fill & soft_will_fill & prior_will_fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_open     <= 1'b0;
+      load_bank     <= 1'b0;
+      grid_count    <= '0;
+      soft_count    <= '0;
+      prior_count   <= '0;
+      prior_phase   <= '0;
+      soft_step     <= '0;
+      prior_written <= '0;
+      prior_addr    <= '0;
+    end else begin
+      if (go && first) begin
+        tile_open <= 1'b1;
+      end
+
+      if (go && is_soft) begin
+        soft_step <= soft_last ? 3'd0 : soft_step + 3'd1;
+      end
+
+      for (int r = 0; r < 3; r++) begin
+        if (work_done && is_prior) begin
+          prior_written[r] <= '0;
+        end else if (prior_write[r]) begin
+          prior_written[r] <= prior_written[r] + 2'd1;
+        end
+        if (prior_write[r]) begin
+          prior_addr[r] <= prior_addr[r] + 7'd1;
+        end
+      end
+
+      if (work_done && is_grid) begin
+        grid_count <= grid_count + 8'd1;
+      end
+      if (work_done && is_soft) begin
+        soft_count <= soft_count + 6'd1;
+      end
+      if (work_done && is_prior) begin
+        prior_count <= prior_count + 6'd1;
+        prior_phase <= (prior_phase == 2'd2) ? 2'd0 : prior_phase + 2'd1;
+      end
+
+      if (tile_complete) begin
+        tile_open   <= 1'b0;
+        load_bank   <= ~load_bank;
+        grid_count  <= '0;
+        soft_count  <= '0;
+        prior_count <= '0;
+        prior_phase <= '0;
+        prior_addr  <= '0;
+      end
+    end
+  end
+
+  assign load_claim = go & first;
+  assign load_mark  = mark;
+  assign load_full  = tile_complete;
+  assign cfg_write  = go & is_config;
+  assign cfg_data   = data[72:0];
+
+  // SOFT WRITES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      soft_wr_en <= 1'b0;
+    end else begin
+      soft_wr_en <= go & is_soft;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && is_soft) begin
+      soft_wr_bank    <= load_bank;
+      soft_wr_addr    <= {soft_count[4:0], soft_step};
+      soft_wr_data[0] <= data[128*soft_step +: 64];
+      soft_wr_data[1] <= data[128*soft_step + 64 +: 64];
+    end
+  end
+
+  // SPINE STAGE
+  logic                  grid_write;
+  logic                  grid_en_spine;
+  logic                  grid_bank_spine;
+  logic [7:0]            grid_addr_spine;
+  logic [1023:0]         grid_data_spine;
+  logic [2:0]            prior_en_spine;
+  logic [2:0][7:0]       prior_addr_spine;
+  logic [3:0][2:0][31:0] prior_data_spine;
+  logic                  grid_spine_clk;
+  logic                  prior_spine_clk;
+
+  assign grid_write = go & is_grid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_en_spine  <= 1'b0;
+      prior_en_spine <= '0;
+    end else begin
+      grid_en_spine  <= grid_write;
+      prior_en_spine <= prior_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grid_bank_spine <= load_bank;
+    grid_addr_spine <= grid_count;
+    for (int r = 0; r < 3; r++) begin
+      prior_addr_spine[r] <= {load_bank, prior_addr[r]};
+    end
+  end
+
+  clock_gate u_grid_spine_gate (
+    .clk         (clk),
+    .enable      (grid_write | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (grid_spine_clk)
+  );
+
+  clock_gate u_prior_spine_gate (
+    .clk         (clk),
+    .enable      ((|prior_write) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (prior_spine_clk)
+  );
+
+  always_ff @(posedge grid_spine_clk) begin
+    grid_data_spine <= data;
+  end
+
+  always_ff @(posedge prior_spine_clk) begin
+    for (int part = 0; part < 4; part++) begin
+      for (int r = 0; r < 3; r++) begin
+        prior_data_spine[part][r] <= data[256*part + 32*prior_item[r] +: 32];
+      end
+    end
+  end
+
+  // PARTITION COPIES
+  for (genvar part = 0; part < 4; part++) begin : g_part
+    logic         grid_copy_clk;
+    logic         prior_copy_clk;
+    logic [255:0] grid_data_copy;
+    logic [95:0]  prior_data_copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wr_grid_en[part]  <= 1'b0;
+        wr_prior_en[part] <= '0;
+      end else begin
+        wr_grid_en[part]  <= grid_en_spine;
+        wr_prior_en[part] <= prior_en_spine;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      wr_grid_bank[part]  <= grid_bank_spine;
+      wr_grid_addr[part]  <= grid_addr_spine;
+      wr_prior_addr[part] <= prior_addr_spine;
+    end
+
+    clock_gate u_grid_copy_gate (
+      .clk         (clk),
+      .enable      (grid_en_spine | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (grid_copy_clk)
+    );
+
+    clock_gate u_prior_copy_gate (
+      .clk         (clk),
+      .enable      ((|prior_en_spine) | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (prior_copy_clk)
+    );
+
+    always_ff @(posedge grid_copy_clk) begin
+      grid_data_copy <= grid_data_spine[256*part +: 256];
+    end
+
+    always_ff @(posedge prior_copy_clk) begin
+      prior_data_copy <= prior_data_spine[part];
+    end
+
+    assign wr_grid_data[part]  = grid_data_copy;
+    assign wr_prior_data[part] = prior_data_copy;
+  end
+
+  // CHECKS
+  prior_one_request: assert property (@(posedge clk) disable iff (!rst_n)
+      !(prior_rd && (prior_write & (3'b001 << prior_sram)) != 3'b000))
+    else $error("in_parser: prior write issued against a broadcast read of the same SRAM");
+
+  slot_flag_taken: assert property (@(posedge clk) disable iff (!rst_n) slot_take |-> slot_flag)
+    else $error("in_parser: marked tile accepted without the slot flag");
+
+  port_not_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+      accept |-> !(port_valid && hold_valid && !work_free))
+    else $error("in_parser: beat accepted while the port register is held");
+
+endmodule
