@@ -4,6 +4,7 @@ module axis_source #(
   parameter int DEPTH = 16384
 ) (
   input  logic          clk,
+  input  longint        cycle,
   input  logic [31:0]   drained_beats,      // output beats taken since the case started
   output logic          s_axis_tvalid,
   input  logic          s_axis_tready,
@@ -36,7 +37,11 @@ module axis_source #(
   int accepted = 0;
   bit running = 0;
   bit start_request = 0;
-  bit stop_request = 0;
+
+  // HOLD CHECK
+  bit            waiting = 0;               // a beat was on the bus and not taken
+  logic [1023:0] waiting_data;
+  logic [2:0]    waiting_user;
 
   // OFFER PATTERN
   int valid_percent = 100;
@@ -131,10 +136,6 @@ module axis_source #(
     start_request = 1;
   endtask
 
-  task automatic stop();
-    stop_request = 1;
-  endtask
-
   task automatic set_pattern(int valid_pct, int gap_pm, int gap_lo, int gap_hi);
     valid_percent = valid_pct;
     gap_permille = gap_pm;
@@ -144,13 +145,6 @@ module axis_source #(
 
   function automatic bit done();
     return running && position >= beat_count;
-  endfunction
-
-  function automatic int tiles_started();
-    if (position >= beat_count) begin
-      return tile_count;
-    end
-    return tile_of[position];
   endfunction
 
   // A held tile is not offered until every output beat of the tiles before it has been taken.
@@ -168,7 +162,19 @@ module axis_source #(
 
   // DRIVER
   always @(posedge clk) begin
+    bit restart;
     bit offer;
+
+    // The bus is judged as the block sampled it at this edge.
+    if (waiting) begin
+      if (!s_axis_tvalid) begin
+        $display("BENCH ERROR cycle %0d: source withdrew input beat %0d before it was taken", cycle, position);
+        errors++;
+      end else if (s_axis_tdata != waiting_data || s_axis_tuser != waiting_user) begin
+        $display("BENCH ERROR cycle %0d: source changed input beat %0d before it was taken", cycle, position);
+        errors++;
+      end
+    end
 
     marked_accepted <= 0;
     if (s_axis_tvalid && s_axis_tready && running) begin
@@ -179,16 +185,14 @@ module axis_source #(
       accepted++;
     end
 
+    // A restart only comes while the block is held in reset, so it may replace a waiting beat.
+    restart = start_request;
     if (start_request) begin
       start_request = 0;
       running = 1;
       position = 0;
       accepted = 0;
       gap_left = 0;
-    end
-    if (stop_request) begin
-      stop_request = 0;
-      running = 0;
     end
 
     if (gap_left > 0) begin
@@ -197,7 +201,16 @@ module axis_source #(
       gap_left = $urandom_range(gap_max, gap_min);
     end
 
-    offer = running && position < beat_count && gap_left == 0 && !held(position) && $urandom_range(99) < valid_percent;
+    // Gaps and the valid pattern only delay the next beat, never one already on the bus.
+    waiting = s_axis_tvalid && !s_axis_tready && !restart;
+    waiting_data = s_axis_tdata;
+    waiting_user = s_axis_tuser;
+    if (waiting) begin
+      offer = 1;
+    end else begin
+      offer = running && position < beat_count && gap_left == 0 && !held(position) && $urandom_range(99) < valid_percent;
+    end
+
     s_axis_tvalid <= offer;
     marked_offered <= offer && marked_first[position];
     if (offer) begin

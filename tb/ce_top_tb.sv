@@ -6,7 +6,8 @@ module ce_top_tb;
   localparam int  RT_RESET_CYCLES   = 4;
   localparam int  RESET_SEEN        = 5;        // pin low samples before the ports must be low
   localparam int  PROGRESS_LIMIT    = 8000;
-  localparam real TILE_LIMIT        = 1058.0;
+  localparam int  LANE_PHASE        = 504 * 2 * 4 / ce_pkg::LANES;
+  localparam int  TILE_LIMIT        = (LANE_PHASE * 105 + 50) / 100;     // 5% over the lane phase
 
   // CLOCKS
   real    core_period_ns = 0.9042;
@@ -72,6 +73,7 @@ module ce_top_tb;
 
   axis_source u_source (
     .clk             (core_clk),
+    .cycle           (cycle),
     .drained_beats   (received),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
@@ -303,6 +305,10 @@ module ce_top_tb;
     $display("BENCH in %0d of %0d beats, out %0d of %0d beats, %0d mismatches, %0d extra, %0d strobes, %0d marked tiles",
              u_source.accepted, u_source.beat_count, received, u_sink.expect_count,
              u_sink.mismatches, u_sink.extra, u_slot.sent, u_slot.accepts);
+    if (u_slot.latency_count > 0) begin
+      $display("BENCH strobe to marked tile acceptance %0d to %0d cycles over %0d waiting tiles",
+               u_slot.latency_min, u_slot.latency_max, u_slot.latency_count);
+    end
     if (total == 0 && !in_flight) begin
       $display("BENCH PASS");
     end else begin
@@ -350,8 +356,8 @@ module ce_top_tb;
     end
     interval = real'(u_sink.last_cycles[tiles - 1] - u_sink.last_cycles[0]) / real'(tiles - 1);
     $display("FIGURE tile_cycles %0d", $rtoi(interval + 0.5));
-    if (interval > TILE_LIMIT) begin
-      $display("BENCH ERROR tile interval %0.1f cycles, limit %0.0f", interval, TILE_LIMIT);
+    if (interval > real'(TILE_LIMIT)) begin
+      $display("BENCH ERROR tile interval %0.1f cycles, limit %0d at %0d lanes", interval, TILE_LIMIT, ce_pkg::LANES);
       errors++;
     end
   endtask

@@ -13,8 +13,9 @@ module slot_driver (
 );
 
   // Bounds on the delay from a strobe to the acceptance of a waiting marked tile, in core cycles.
-  // The low bound covers the core synchronizer and edge register, the high one adds a widening
-  // register in rt_clk and the ready register.
+  // The low bound covers the core synchronizer and edge register. The high one adds a widening
+  // register in rt_clk, the ready register and the two cycles in which the block reads the mark
+  // of the waiting beat at a tile boundary, with wide margin.
   localparam int LATENCY_MIN = 4;
   localparam int LATENCY_MAX = 40;
   localparam int CORE_QUIET  = 40;    // core cycles after a core reset before a policy strobe
@@ -35,6 +36,12 @@ module slot_driver (
   int      accepts = 0;
   longint  last_accept = -1;
   longint  last_release = -1;
+
+  // MEASURED LATENCY
+  longint  offered_since = -1;            // the marked beat now on the bus was first offered here
+  int      latency_min = -1;
+  int      latency_max = -1;
+  int      latency_count = 0;
 
   // LAST STROBE
   longint  last_at = -1;
@@ -134,6 +141,8 @@ module slot_driver (
     longint now;
     bit found;
     bit taken;
+    int enabler;
+    int latency;
 
     now = cycle;
 
@@ -165,17 +174,42 @@ module slot_driver (
         errors++;
       end
       taken = 0;
+      enabler = -1;
       foreach (strobes[i]) begin
         if (!strobes[i].used && longint'(strobes[i].at) + LATENCY_MAX <= now) begin
           strobes[i].used = 1;
-          taken = taken || strobes[i].status != VOID;
+          if (!taken && strobes[i].status != VOID) begin
+            taken = 1;
+            enabler = i;
+          end
         end
       end
       foreach (strobes[i]) begin
         if (!taken && !strobes[i].used && strobes[i].status != VOID && longint'(strobes[i].at) + LATENCY_MIN <= now) begin
           strobes[i].used = 1;
           taken = 1;
+          enabler = i;
         end
+      end
+
+      // A strobe whose event may fall after the flag was set and before this acceptance is merged, and
+      // one in the accepting cycle or later sets the flag again. Such a strobe counts for the next
+      // marked tile but is not waited on.
+      foreach (strobes[i]) begin
+        if (!strobes[i].used && strobes[i].status == LIVE && longint'(strobes[i].at) + LATENCY_MIN <= now) begin
+          strobes[i].status = MAYBE;
+        end
+      end
+
+      if (enabler >= 0 && offered_since >= 0 && strobes[enabler].status == LIVE && longint'(strobes[enabler].at) >= offered_since) begin
+        latency = int'(now - longint'(strobes[enabler].at));
+        if (latency_count == 0 || latency < latency_min) begin
+          latency_min = latency;
+        end
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        latency_count++;
       end
       last_accept = now;
       waited = 0;
@@ -184,6 +218,12 @@ module slot_driver (
     end
     while (strobes.size() > 0 && (strobes[0].used || strobes[0].status == VOID)) begin
       void'(strobes.pop_front());
+    end
+
+    if (!marked_offered) begin
+      offered_since = -1;
+    end else if (offered_since < 0) begin
+      offered_since = now;
     end
 
     // POLICIES
