@@ -35,20 +35,13 @@ module kalman_array
   assign test_enable = scan_en | test_mode;
 
   // TILE CONFIGURATION BY BANK
-  // The copy is held while the products are formed and is written into its bank seven cycles after
-  // tile_start. A tile's first window must come later than that.
-  localparam int LOAD_CYCLES = 7;
-
-  logic                   config_clk;
-  logic [77:0]            config_hold;
-  logic                   load_bank;
-  logic [LOAD_CYCLES-1:0] load_pipe;
-  logic [27:0]            a_xf;
-  logic [27:0]            a2;
-  logic [27:0]            q_xf;
-  logic [27:0]            sigma2_xf;
-  logic [27:0]            sigma2_a2;
-  logic [27:0]            sigma2_q;
+  // The copy is held while the constants are formed. A tile's first window must come after they are
+  // written into its bank, which takes at most 13 cycles from tile_start.
+  logic        config_clk;
+  logic [77:0] config_hold;
+  logic        load_bank;
+  logic        loading;
+  logic        load_done;
 
   clock_gate u_config_gate (
     .clk         (clk),
@@ -62,34 +55,7 @@ module kalman_array
     load_bank   <= tile_bank;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      load_pipe <= '0;
-    end else begin
-      load_pipe <= {load_pipe[LOAD_CYCLES-2:0], tile_start};
-    end
-  end
-
-  kalman_constants u_constants (
-    .clk       (clk),
-    .a         (config_hold[15:0]),
-    .sigma2    (config_hold[31:16]),
-    .q         (config_hold[47:32]),
-    .a_xf      (a_xf),
-    .a2        (a2),
-    .q_xf      (q_xf),
-    .sigma2_xf (sigma2_xf),
-    .sigma2_a2 (sigma2_a2),
-    .sigma2_q  (sigma2_q)
-  );
-
   logic [1:0][15:0] bank_a;
-  logic [1:0][27:0] bank_a_xf;
-  logic [1:0][27:0] bank_a2;
-  logic [1:0][27:0] bank_q;
-  logic [1:0][27:0] bank_sigma2;
-  logic [1:0][27:0] bank_sigma2_a2;
-  logic [1:0][27:0] bank_sigma2_q;
   logic [1:0][15:0] bank_p0;
   logic [1:0][8:0]  bank_rb_base;
   logic [1:0][4:0]  bank_tile;
@@ -97,50 +63,32 @@ module kalman_array
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic        bank_clk;
     logic [15:0] a_q16;
-    logic [27:0] a_xf_held;
-    logic [27:0] a2_held;
-    logic [27:0] q_held;
-    logic [27:0] sigma2_held;
-    logic [27:0] sigma2_a2_held;
-    logic [27:0] sigma2_q_held;
     logic [15:0] p0;
     logic [8:0]  rb_base;
     logic [4:0]  tile;
 
     clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      ((load_pipe[LOAD_CYCLES-1] && load_bank == 1'(bank)) || rst),
+      .enable      ((load_done && load_bank == 1'(bank)) || rst),
       .test_enable (test_enable),
       .gated_clk   (bank_clk)
     );
 
     always_ff @(posedge bank_clk) begin
-      a_q16          <= config_hold[15:0];
-      a_xf_held      <= a_xf;
-      a2_held        <= a2;
-      q_held         <= q_xf;
-      sigma2_held    <= sigma2_xf;
-      sigma2_a2_held <= sigma2_a2;
-      sigma2_q_held  <= sigma2_q;
-      p0             <= config_hold[63:48];
-      rb_base        <= config_hold[72:64];
-      tile           <= config_hold[77:73];
+      a_q16   <= config_hold[15:0];
+      p0      <= config_hold[63:48];
+      rb_base <= config_hold[72:64];
+      tile    <= config_hold[77:73];
     end
 
-    assign bank_a[bank]         = a_q16;
-    assign bank_a_xf[bank]      = a_xf_held;
-    assign bank_a2[bank]        = a2_held;
-    assign bank_q[bank]         = q_held;
-    assign bank_sigma2[bank]    = sigma2_held;
-    assign bank_sigma2_a2[bank] = sigma2_a2_held;
-    assign bank_sigma2_q[bank]  = sigma2_q_held;
-    assign bank_p0[bank]        = p0;
-    assign bank_rb_base[bank]   = rb_base;
-    assign bank_tile[bank]      = tile;
+    assign bank_a[bank]       = a_q16;
+    assign bank_p0[bank]      = p0;
+    assign bank_rb_base[bank] = rb_base;
+    assign bank_tile[bank]    = tile;
   end
 
   window_after_load: assert property (@(posedge clk) disable iff (rst)
-                                      !(win_valid && |load_pipe && win_bank == load_bank))
+                                      !(win_valid && loading && win_bank == load_bank))
     else $error("kalman_array: window of a tile whose configuration is still loading");
 
   // WINDOW CAPTURE
@@ -187,33 +135,50 @@ module kalman_array
     end
   end
 
-  // WINDOW COEFFICIENTS
+  // CONSTANTS AND WINDOW COEFFICIENTS
+  logic [1:0][27:0] bank_a_xf;
+  logic [1:0][27:0] bank_a2;
+  logic [1:0][27:0] bank_q;
+  logic [1:0][27:0] bank_sigma2;
+  logic [1:0][27:0] bank_sigma2_a2;
+  logic [1:0][27:0] bank_sigma2_q;
   logic [1:0][27:0] gain_coefficient;
   logic [1:0][27:0] offset_coefficient;
 
-  kalman_coefficients u_coefficients (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .start     (window_cycle == 5'd0),
-    .first     (window_symbol == 4'd0),
-    .norm0     (window_norm0),
-    .norm1     (window_norm1),
-    .a2        (bank_a2[window_bank]),
-    .q         (bank_q[window_bank]),
-    .sigma2    (bank_sigma2[window_bank]),
-    .gain      (gain_coefficient),
-    .offset    (offset_coefficient)
+  kalman_constants u_constants (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .load           (tile_start),
+    .load_bank      (tile_bank),
+    .a              (config_hold[15:0]),
+    .sigma2         (config_hold[31:16]),
+    .q              (config_hold[47:32]),
+    .loading        (loading),
+    .load_done      (load_done),
+    .bank_a_xf      (bank_a_xf),
+    .bank_a2        (bank_a2),
+    .bank_q         (bank_q),
+    .bank_sigma2    (bank_sigma2),
+    .bank_sigma2_a2 (bank_sigma2_a2),
+    .bank_sigma2_q  (bank_sigma2_q),
+    .window_start   (window_cycle == 5'd0),
+    .window_bank    (window_bank),
+    .first          (window_symbol == 4'd0),
+    .norm0          (window_norm0),
+    .norm1          (window_norm1),
+    .gain           (gain_coefficient),
+    .offset         (offset_coefficient)
   );
 
   // STEP ISSUE
-  // Step j of a window enters the engines ISSUE_DELAY + j + 1 cycles after the capture: engine j / 4 takes
+  // Step j of a window is in stage 0 in window cycle ISSUE_DELAY + j + 1. It goes to engine j / 4 with
   // lane 2 (j / 4) + j[0] and layer j[1], so the state writes of the window reach the SRAM of its RB in
   // consecutive cycles. The delay lets the coefficients of layer 0 be ready for the first step. Each
-  // operand is registered here in the stage where the engine uses it, straight from the window registers,
-  // which hold until the last step has taken its sums.
-  localparam int ISSUE_DELAY = 2;
+  // operand is registered here for the stage that uses it, straight from the window registers, so a
+  // window must stay captured until its last step has taken its sums.
+  localparam int ISSUE_DELAY = 4;
   localparam int HOLD_CYCLES = ISSUE_DELAY + STEPS + 9;
 
   function automatic int step_lane(logic [STEP_BITS-1:0] step);

@@ -147,7 +147,10 @@ module kalman_smoother #(
     .product (ratio)
   );
 
-  xf_recip u_recip (
+  // P_p comes from uf16, so only the top ten fraction bits of its mantissa can be set.
+  xf_recip #(
+    .FRACTION (10)
+  ) u_recip (
     .clk   (clk),
     .value (p_predicted_xf),
     .recip (recip)

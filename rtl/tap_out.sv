@@ -29,8 +29,9 @@ module tap_out
   input  logic                     tap_credit
 );
 
-  localparam int DEPTH   = 8;
-  localparam int CREDITS = 16;
+  localparam int DEPTH     = 2 * LANES;      // beats in flight from the smoother's read to the send
+  localparam int SLOT_BITS = $clog2(DEPTH);
+  localparam int CREDITS   = 16;
 
   // LAYER PAIRING
   // The smoother issues at most one step a cycle, and nothing comes between the two layers of a beat, so
@@ -69,25 +70,25 @@ module tap_out
     logic [47:0] layer0;
   } entry_t;
 
-  entry_t     queue [DEPTH];
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic       queue_empty;
-  logic [4:0] credits;
-  logic [3:0] reserved;
-  logic       send;
+  entry_t             queue [DEPTH];
+  logic [SLOT_BITS:0] write_pointer;
+  logic [SLOT_BITS:0] read_pointer;
+  logic               queue_empty;
+  logic [4:0]         credits;
+  logic [SLOT_BITS:0] reserved;
+  logic               send;
 
   assign queue_empty = write_pointer == read_pointer;
   assign send        = !queue_empty && credits != 5'd0;
 
-  // Each entry has its own clock gate, which costs one gate where a write enable would cost a mux a bit.
+  // Entries on their own clock gates
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_queue
     logic   entry_clk;
     entry_t entry;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((push && write_pointer[2:0] == 3'(slot)) || rst),
+      .enable      ((push && write_pointer[SLOT_BITS-1:0] == SLOT_BITS'(slot)) || rst),
       .test_enable (scan_en | test_mode),
       .gated_clk   (entry_clk)
     );
@@ -102,14 +103,14 @@ module tap_out
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 4'd0;
-      read_pointer  <= 4'd0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (send) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
     end
   end
@@ -118,17 +119,17 @@ module tap_out
   // A beat holds its queue entry from the read of its first layer until it is sent.
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserved <= 4'd0;
+      reserved <= '0;
       credits  <= 5'(CREDITS);
     end else begin
-      reserved <= reserved + 4'(beat_reserve) - 4'(send);
+      reserved <= reserved + (SLOT_BITS+1)'(beat_reserve) - (SLOT_BITS+1)'(send);
       credits  <= credits - 5'(send) + 5'(tap_credit);
     end
   end
 
-  assign beat_space = reserved < 4'(DEPTH);
+  assign beat_space = reserved < (SLOT_BITS+1)'(DEPTH);
 
-  queue_overflow: assert property (@(posedge clk) disable iff (rst) !(push && write_pointer == {~read_pointer[3], read_pointer[2:0]}))
+  queue_overflow: assert property (@(posedge clk) disable iff (rst) !(push && write_pointer == {~read_pointer[SLOT_BITS], read_pointer[SLOT_BITS-1:0]}))
     else $error("tap_out: beat queue overflow");
 
   credit_overflow: assert property (@(posedge clk) disable iff (rst) !(credits == 5'(CREDITS) && tap_credit && !send))
@@ -147,7 +148,7 @@ module tap_out
   logic [3:0]  out_symbol;
   logic [95:0] out_layers;
 
-  assign head     = queue[read_pointer[2:0]];
+  assign head     = queue[read_pointer[SLOT_BITS-1:0]];
   assign rb_index = bank_rb_base[head.bank] + {7'd0, head.rb};
 
   always_ff @(posedge clk) begin

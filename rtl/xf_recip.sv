@@ -1,9 +1,13 @@
 // Reciprocal of an xf value from a seed table and one Newton step, in four stages.
-module xf_recip (
+module xf_recip #(
+  parameter int FRACTION = 17   // upper fraction bits of the input that may be set; the others must be zero
+) (
   input  logic        clk,
   input  logic [27:0] value,    // exponent [27:18], mantissa [17:0]
   output logic [27:0] recip
 );
+
+  localparam int SHIFT = 17 - FRACTION;
 
   // SEED TABLE
   // Each entry holds the seed T = floor(2^25 / (129 + 2i)) and its square. With the square stored, the
@@ -32,14 +36,14 @@ module xf_recip (
   assign entry    = SEED_TABLE[value[16:11]*54 +: 54];
   assign exponent = zero ? -10'sd47 : signed'(value[27:18]);
 
-  logic [17:0] mantissa_1;
-  logic [17:0] seed_1;
-  logic [35:0] square_1;
-  logic [9:0]  exponent_high_1;  // -E - 1
-  logic [9:0]  exponent_low_1;   // -E - 2
+  logic [FRACTION:0] mantissa_1;
+  logic [17:0]       seed_1;
+  logic [35:0]       square_1;
+  logic [9:0]        exponent_high_1;  // -E - 1
+  logic [9:0]        exponent_low_1;   // -E - 2
 
   always_ff @(posedge clk) begin
-    mantissa_1      <= {1'b1, value[16:0]};
+    mantissa_1      <= {1'b1, value[16 -: FRACTION]};
     seed_1          <= entry[17:0];
     square_1        <= entry[53:18];
     exponent_high_1 <= -exponent - 10'sd1;
@@ -47,10 +51,10 @@ module xf_recip (
   end
 
   // PARTIAL PRODUCTS OF M T^2
-  logic [5:0][23:0] partial_2;
-  logic [17:0]      seed_2;
-  logic [9:0]       exponent_high_2;
-  logic [9:0]       exponent_low_2;
+  logic [5:0][FRACTION+6:0] partial_2;
+  logic [17:0]              seed_2;
+  logic [9:0]               exponent_high_2;
+  logic [9:0]               exponent_low_2;
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 6; part++) begin
@@ -64,12 +68,12 @@ module xf_recip (
   // SUM
   logic [53:0] product_less_one;
 
-  assign product_less_one = {30'd0, partial_2[0]}
-                          + {24'd0, partial_2[1], 6'd0}
-                          + {18'd0, partial_2[2], 12'd0}
-                          + {12'd0, partial_2[3], 18'd0}
-                          + {6'd0, partial_2[4], 24'd0}
-                          + {partial_2[5], 30'd0}
+  assign product_less_one = (((54'(partial_2[0]))
+                             + (54'(partial_2[1]) << 6)
+                             + (54'(partial_2[2]) << 12)
+                             + (54'(partial_2[3]) << 18)
+                             + (54'(partial_2[4]) << 24)
+                             + (54'(partial_2[5]) << 30)) << SHIFT)
                           - 54'd1;
 
   logic [18:0] quotient_3;

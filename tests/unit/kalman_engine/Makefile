@@ -4,7 +4,7 @@ RTL   := $(ROOT)/rtl
 
 ARITHMETIC := xf_mul xf_add xf_recip xf_from_fixed uf_to_xf xf_to_uf signed_multiply saturate
 ENGINE     := kalman_engine kalman_forward kalman_smoother clock_gate $(ARITHMETIC)
-ARRAY      := kalman_array kalman_constants kalman_coefficients state_buffer tap_out sram_256x64 $(ENGINE)
+ARRAY      := kalman_array kalman_constants state_buffer tap_out sram_256x64 $(ENGINE)
 MODELS     := $(RTL)/models/ICGx1_ASAP7_75t_L.sv $(RTL)/models/fakeram_256x64.sv
 
 # Without LANES the run takes the package and the vectors of the tree. With LANES=4 (or 2) it takes a copy

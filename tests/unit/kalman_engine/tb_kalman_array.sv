@@ -35,22 +35,22 @@ module tb_kalman_array;
   end
 
   // DEVICE UNDER TEST
-  logic         tile_start = 1'b0;
-  logic         tile_bank = 1'b0;
-  logic [77:0]  tile_cfg = '0;
-  logic         win_valid = 1'b0;
-  logic [1:0]   win_rb = '0;
-  logic [3:0]   win_sym = '0;
-  logic         win_bank = 1'b0;
-  logic         win_group = 1'b0;
+  logic                 tile_start = 1'b0;
+  logic                 tile_bank = 1'b0;
+  logic [77:0]          tile_cfg = '0;
+  logic                 win_valid = 1'b0;
+  logic [1:0]           win_rb = '0;
+  logic [3:0]           win_sym = '0;
+  logic                 win_bank = 1'b0;
+  logic                 win_group = 1'b0;
   logic [LANES*128-1:0] win_acc = '0;
   logic [LANES*64-1:0]  win_prior = '0;
-  logic [20:0]  win_norm0 = '0;
-  logic [20:0]  win_norm1 = '0;
-  logic         tap_valid;
-  logic [127:0] tap_data;
-  logic         tap_last;
-  logic         tap_credit = 1'b0;
+  logic [20:0]          win_norm0 = '0;
+  logic [20:0]          win_norm1 = '0;
+  logic                 tap_valid;
+  logic [127:0]         tap_data;
+  logic                 tap_last;
+  logic                 tap_credit = 1'b0;
 
   kalman_array u_array (
     .clk        (clk),
@@ -130,7 +130,9 @@ module tb_kalman_array;
       fork
         run_tile(tile);
       join_none
-      repeat (PHASE_CYCLES) @(posedge clk);
+      // Five more cycles after the first tile put the next tile_start in the cycles after a window start,
+      // where the constants must wait for the shared multiplier.
+      repeat (PHASE_CYCLES + (tile == 0 ? 5 : 0)) @(posedge clk);
     end
   end
 
