@@ -42,7 +42,6 @@
   "bench": {
     "top": "ce_top_tb",
     "files": [
-      "rtl/sync_3ff.sv",
       "rtl/bcast.sv",
       "rtl/ce_top.sv",
       "rtl/cfg_regs.sv",
@@ -51,6 +50,7 @@
       "rtl/reset_tree.sv",
       "rtl/slot_sync.sv",
       "rtl/soft_buffer.sv",
+      "rtl/sync_3ff.sv",
       "rtl/tile_seq.sv",
       "tb/axis_source.sv",
       "tb/axis_sink.sv",

@@ -29,7 +29,8 @@ Findings on the plan
        lost. The input link is 63 to 84% busy, not a third as planned.
      - ``s_axis_tready`` is also low while a beat's writes are pending. Prior slices are spread over the three
        RB SRAMs (3 cycles a beat). Loading takes 634 cycles of a tile interval.
-     - ``+test=backtoback``, and ``+test=workload`` with ``FIGURE tile_cycles`` at most 1058
+     - ``+test=backtoback``, and ``+test=workload`` with ``FIGURE tile_cycles`` within the limit of the
+       plan (2117 at ``LANES`` = 2)
    * - DR2
      - high
      - First cycle of an RB window. All four lanes need a different prior word from the one RB SRAM, and the
@@ -42,8 +43,9 @@ Findings on the plan
      - high
      - The lanes run in lockstep, so both engines write the state SRAM of RB 0 in the same four cycles when
        its accumulators close. Smoother reads collide with them in the same way.
-     - Engine 1 issues four cycles after engine 0, so the eight writes of an RB take eight consecutive cycles.
-       Smoother reads keep out of the write windows (second review, case 5).
+     - Engine 1 issues four cycles after engine 0, so the writes of an RB take 2 ``LANES`` consecutive cycles
+       (eight at ``LANES`` = 4, four from the one engine at ``LANES`` = 2). Smoother reads keep out of the
+       write windows (second review, case 5).
      - One-request assertion on the state SRAMs over ``+test=workload``, where forward and smoother passes
        overlap
    * - DR4
@@ -53,8 +55,9 @@ Findings on the plan
        limit left no margin.
      - Separate forward and smoother state files. At ``LANES`` = 2 lane a takes antennas a and a+2, an engine
        serves 24 taps in two 16-slot rounds, and the limit is 2117 cycles.
-     - ``+test=workload`` over three or more consecutive tiles against the model. The ``LANES`` = 2 synthesis
-       and bench run is not built yet and stays open.
+     - ``+test=workload`` over three or more consecutive tiles against the model. At ``LANES`` = 2 the
+       synthesis (run record First synthesis and the choice of LANES) and the bench, with ``tile_cycles``
+       2020 and every run passing. ``LANES`` = 4 still builds and passes the bench (``tile_cycles`` 1016).
    * - DR5
      - medium
      - A strobe activates a new AR coefficient during the lane phase of tile k. The smoother of tile k then
@@ -133,7 +136,9 @@ Findings on the plan
      - No change to the lock. ``cells`` is a ceiling at twice each level's estimate, because synthesis
        settings alone move the count by half. The machine's capacity is held in the plan, and ``LANES`` is
        chosen from the first synthesis.
-     - Cell counts of each level at the first synthesis (runs/)
+     - Cell counts of each level at the first synthesis, in the run record First synthesis and the choice
+       of LANES. At ``LANES`` = 4 the partition came to 128,848 cells, over both the ceiling and the
+       capacity, so ``LANES`` = 2 (64,610). The top is 34,368.
 
 Second review
 -------------
@@ -183,9 +188,44 @@ against the plan as it stood, and each now has an outcome in the specification.
      - Option removed. Every stored P_f, P_p and P_s is a uf16 with its own exponent (2^-47 to 2^16).
      - ``+test=numeric``, and the range study
 
+Findings at LANES = 2
+---------------------
+
+Setting ``LANES`` to 2 halves the lanes and engines of a partition and doubles the tile interval. The revised
+plan was worked through again for the cases that this changes, and two faults could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 31 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR15
+     - high
+     - The workload run at ``LANES`` = 2 gives ``tile_cycles`` 2020. The top's locked goal
+       ``bench_tile_cycles`` is at most 1058, which is the four-lane figure, and four lanes give a partition
+       of 128,848 cells that sign-off cannot hold. No legal ``LANES`` meets both.
+     - No change to the lock. The goal stands open in the sign-off pending list with its figure and this
+       reason. The requirements let throughput scale with lanes, and the limit at two lanes is 2117 cycles,
+       5% over the 2016-cycle lane phase.
+     - ``+test=workload``, and the sign-off bench run (15 of 15 items passed, ``bench_tile_cycles`` = 2020)
+   * - DR16
+     - medium
+     - The die was derived from 62,000 cells a partition at 0.13 um^2 each. At ``LANES`` = 2 a partition
+       holds 11,292 um^2 of cells once its 16,528 registers are scan flops, and 8,778 um^2 of SRAMs. In the
+       planned core of 175 x 154.44 um that is 74% utilization before any repair, against the 62% target.
+     - The floorplan sizes the core from the synthesized netlist, with scan flops counted and an allowance
+       for repair. The plan gives the lower bound (32,370 um^2 a partition, a die of at least 469 x 360 um),
+       and the sizes are redone from the first placement.
+     - Placement at ``LANES`` = 2 (runs/), and the utilization check in CI
+
 Open items
 ----------
 
-- The ``LANES`` = 2 synthesis and bench run (DR4) is not built.
+- The locked goal ``bench_tile_cycles`` (DR15) stays open in the sign-off pending list.
+- Placement at ``LANES`` = 2 and the die size that follows from it (DR16).
 - Static IR drop at both levels (DR10) and top-level routing at the partition pins (DR12) wait for the first
   layouts.

@@ -35,9 +35,10 @@ the load bank, two a cycle. A prior slice writes 8 words spread over the three R
 one of them. ``s_axis_tready`` stays low while a beat's writes are pending, so loading a tile takes at least
 634 cycles of the tile interval. Prior writes that give way to broadcast prior reads add a few cycles.
 
-Once a tile's grid, soft and prior banks are full and its state bank is free, its lane phase starts: 8 prior
-reads, then 1008 lane cycles without a gap (symbol-major, then RB, subcarrier and layer). The forward filter
-follows the lanes one step per tap as each RB window closes. The smoother of a tile runs during the lane phase
+Once a tile's grid, soft and prior banks are full and its state bank is free, its lane phase starts. It is
+2 ``LANES`` prior reads, then 504 x 8 / ``LANES`` lane cycles without a gap, in the order symbol, antenna
+group, RB, subcarrier and layer. At ``LANES`` = 2 that is 4 reads and 2016 cycles. The forward filter follows
+the lanes one step per tap as each RB window closes. The smoother of a tile runs during the lane phase
 of the next tile and is paced by output credits. A tile yields 16 x 2 x 3 x 14 = 1344 smoothed taps, which is
 672 output beats with both layers in one beat.
 
@@ -46,12 +47,17 @@ Throughput
 
 The lane phase never stalls inside a tile, so flow control works on whole tiles and output back-pressure
 only delays the next tile start. With input offered every cycle and ``m_axis_tready`` high, a tile leaves
-about every 1016 cycles (8 prior reads and 1008 lane cycles). The input link is then busy for 634 of those
-cycles and the output link for 672.
+every 2020 cycles at ``LANES`` = 2 (4 prior reads and 2016 lane cycles). The input link is then busy for 634
+of those cycles and the output link for 672, about a third each.
 
 The throughput figure is the mean tile interval at the output in the workload run, printed as
-``FIGURE tile_cycles N``. The limit is 1058 cycles, 5% over the 1008-cycle lane phase. It is held as the goal
-``bench_tile_cycles`` in the top's locked limits.
+``FIGURE tile_cycles N``. The limit is 5% over the lane phase, which is 2117 cycles at ``LANES`` = 2. The
+workload run gives 2020, and the sign-off bench run reports ``bench_tile_cycles`` = 2020 with all 15 items
+passed.
+
+The top's locked limits hold the goal ``bench_tile_cycles`` at most 1058, which is the figure for four lanes
+(5% over 1008). It cannot be met at ``LANES`` = 2 and stands open in the sign-off pending list with that
+reason. At ``LANES`` = 4 the workload run gives 1016.
 
 Units
 -----
@@ -92,12 +98,12 @@ Units
      - Three 256x32 SRAMs, one per RB, holding both banks, and two double-buffered prior registers per lane.
    * - partition
      - ``est_lane``
-     - ``LANES`` copies. Cancels the other layer, correlates with the conjugate mean and accumulates per RB.
-       The grid word is registered after the SRAM before any multiply.
+     - ``LANES`` copies (2). Cancels the other layer, correlates with the conjugate mean and accumulates per
+       RB. The grid word is registered after the SRAM before any multiply.
    * - partition
      - ``kalman_engine``
-     - ``LANES``/2 copies. A 16-slot pipeline that carries one tap step a slot for the forward filter and the
-       smoother, with separate forward and smoother state files.
+     - ``LANES``/2 copies (1). A 16-slot pipeline that carries one tap step a slot for the forward filter and
+       the smoother, with separate forward and smoother state files.
    * - partition
      - ``state_buffer``
      - Three 256x64 SRAMs, one per RB, in two banks. A word holds h_f, P_f and P_p of one tap and symbol.
@@ -105,9 +111,16 @@ Units
      - ``tap_out``
      - Smoothed taps and error variances to the top, held back by credit.
 
-At ``LANES`` = 4 lane a takes antenna a, one RE and layer a cycle, and engine e serves lanes 2e and 2e+1, that
-is 12 taps (2 antennas, 2 layers, 3 RB). The forward state of tile k+1 and the smoother state of tile k are
-live at the same time, which is why the engine has two state files.
+A lane takes one RE and layer a cycle. At ``LANES`` = 2 lane a serves antenna a in antenna group 0 and
+antenna a+2 in group 1, and the lane phase runs the whole of a symbol for group 0 before group 1. The one
+engine serves both lanes, which is 24 taps (4 antennas, 2 layers, 3 RB) in two rounds of 16 slots, one round
+for each group. At ``LANES`` = 4 there is one group, lane a takes antenna a, and engine e serves lanes 2e and
+2e+1, which is 12 taps in one round.
+
+An engine starts the four steps of an RB window in four consecutive cycles, so the state writes of a window
+reach state SRAM r in 2 ``LANES`` consecutive cycles, four at ``LANES`` = 2. At ``LANES`` = 4 engine 1 starts
+four cycles after engine 0, which makes eight. The forward state of tile k+1 and the smoother state of tile k
+are live at the same time, which is why the engine has two state files.
 
 Which requests may meet on a grid, soft, prior or state SRAM and on the output link, and what happens then, is
 given in the interface specification, section Requests that meet on one resource. The one-request rule is
@@ -159,10 +172,11 @@ state write                                1
 total                                      13
 =========================================  ======
 
-The bound is 16 cycles, because an engine interleaves 12 taps in 16 slots. The h update hangs off R and K.
-Its own state read can sit later in the step than the P read, so the h path does not lengthen the loop.
-In the smoother the reciprocal of P_p(s+1) and the gain G come from stored forward values, so only
-(G G) P_s(s+1) + q t is carried from step to step.
+The bound is 16 cycles, because an engine interleaves the 12 taps of a round in 16 slots. At ``LANES`` = 2
+the engine runs two rounds a symbol, one for each antenna group, and the bound stays the same. The h update
+hangs off R and K. Its own state read can sit later in the step than the P read, so the h path does not
+lengthen the loop. In the smoother the reciprocal of P_p(s+1) and the gain G come from stored forward
+values, so only (G G) P_s(s+1) + q t is carried from step to step.
 
 Number formats and range study
 ------------------------------
@@ -236,44 +250,88 @@ positive value, so the corner cases of the numeric run cannot divide by zero.
 Sizing parameter LANES
 ----------------------
 
-``LANES`` sets the number of estimation lanes per partition, with one engine per two lanes. We plan
-``LANES`` = 4. The only other legal value is 2, where lane a takes antennas a and a+2 in turn and an engine
-serves 24 taps in two 16-slot rounds.
+``LANES`` sets the number of estimation lanes per partition, with one engine per two lanes. It is a constant
+of the package, and its legal values are 2 and 4. The requirements planned 4 and accept 2. We build
+``LANES`` = 2, chosen from the first synthesis as the value whose partition count comes nearest the planned
+62,000 cells, with no level over the 110,000 synthesized cells that sign-off can hold on one level.
 
-======  ===========  =================  ===============================  ===============  =======
-LANES   lane cycles  estimate (cells)   first synthesis (cells)          limit (cycles)   status
-======  ===========  =================  ===============================  ===============  =======
-4       1008         62,000             pending, from the run in runs/   1058             planned
-2       2016         about 35,000       not built                        2117             open
-======  ===========  =================  ===============================  ===============  =======
+Both values were synthesized with the project's synthesis script at the SS corner with LVT, RVT and SLVT
+cells, a 904.2 ps clock and every register kept. The counts are from the run record First synthesis and
+the choice of LANES, in runs/.
 
-The choice is recorded from the first synthesis. ``LANES`` stays at 4 if the partition synthesizes under the
-110,000 cells that sign-off can hold on one level. Note that the locked goal for the tile interval is 1058
-cycles, which only ``LANES`` = 4 can meet, so ``LANES`` = 2 would also need that goal changed. No logic is
-added or kept to reach a size.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 17 17
+
+   * - ``ce_part``
+     - ``LANES`` = 4
+     - ``LANES`` = 2
+   * - cells
+     - 128,848
+     - 64,610
+   * - registers
+     - 28,452
+     - 16,528
+   * - ``kalman_array``
+     - 103,347
+     - 50,730
+   * - lanes
+     - 22,418
+     - 11,213
+   * - grid and prior buffers
+     - 825 and 275
+     - 837 and 279
+   * - rest (ports, reset, gates)
+     - 1,983
+     - 1,551
+   * - synthesis estimate at 904 ps
+     - missed by 31 ps
+     - met, 3 ps to spare
+   * - lane cycles a tile
+     - 1008
+     - 2016
+   * - ``tile_cycles`` (limit)
+     - 1016 (1058)
+     - 2020 (2117)
+
+At ``LANES`` = 4 the partition is 128,848 cells, more than twice the plan. It is over the machine's capacity
+and over the locked ceiling of 124,000. The engines account for the difference: about 45,000 cells each,
+where the plan had 18,000 for both, while the four lanes came to 22,418 against 36,000 planned. At
+``LANES`` = 2 the partition is 64,610 cells, 4% over the plan and 59% of the capacity.
+
+The price is throughput. The tile interval doubles to 2020 cycles, within its own limit of 2117 but not the
+locked goal of 1058 (see Throughput). ``LANES`` = 4 still builds from the package constant and passes the
+testbench with ``tile_cycles`` 1016. No logic is added or kept to reach a size.
 
 Size and area
 -------------
 
-The cell counts are estimates until the first synthesis. They are turned into area with a mean of 0.13 um^2
-a cell, which assumes about 15% scan flops (0.36 um^2 for an SDFHx1) and 0.09 um^2 for the average
-combinational cell of a datapath at 7.5 tracks.
+The counts are from the first synthesis at ``LANES`` = 2. Areas are synthesis figures before scan insertion
+and repair. Standard cells are taken at their Liberty area, and SRAMs at the area of their LEF views.
 
-=========  =======  ===============  ===========================  ===========
-level      cells    cell area (um2)  macro area (um2)             total (um2)
-=========  =======  ===============  ===========================  ===========
-partition  62,000   8,060            8,778 (11 x 702, 3 x 351)    16,838
-top        30,000   3,900            2,809 (4 x 702)              6,709
-=========  =======  ===============  ===========================  ===========
+=========  =======  =========  ===============  ===========================  ============
+level      cells    registers  cell area (um2)  macro area (um2)             total (um2)
+=========  =======  =========  ===============  ===========================  ============
+partition  64,610   16,528     10,087           8,778 (11 x 702, 3 x 351)    18,865
+top        34,368   16,253     about 6,400      2,809 (4 x 702)              about 9,200
+block      292,808  82,365
+=========  =======  =========  ===============  ===========================  ============
 
-The partition cell estimate splits as 36,000 for the lanes, 18,000 for the engines and 8,000 for the rest.
-Utilization is the area of standard cells and macros over the core area, measured on the final layout without
-fill, and the target is 62%. A partition therefore needs 16,838 / 0.62 = 27,160 um^2. We take 175.0 um by
-154.44 um (572 rows), which is 27,027 um^2, or 62.3%. The row count is fixed in the floorplan section below.
+The block is 4 x 64,610 + 34,368 = 292,808 synthesized cells, against about 280,000 placed cells in the
+requirements. The mean partition cell is 0.156 um^2 rather than the 0.13 um^2 first assumed, because a
+quarter of the cells are registers and they hold about half of the cell area.
 
-The locked ``cells`` figures (124,000 and 60,000) are ceilings at twice each estimate. The working limit is the
-machine's capacity of about 110,000 synthesized cells on one level, and the counts from the first synthesis
-are recorded in runs/.
+Every register becomes a scan flop after the floorplan, which adds 0.0729 um^2 (SDFHx1 against DFFHQNx1), so
+a partition holds 10,087 + 16,528 x 0.0729 = 11,292 um^2 of cells before repair. Utilization is the area of
+standard cells and macros over the core area, measured on the final layout without fill, and the target is
+62%. A partition therefore needs at least (11,292 + 8,778) / 0.62 = 32,370 um^2, which is 20% more than the
+27,027 um^2 (175 x 154.44 um) derived from the cell estimate. The floorplan sizes the core in the same way
+from the synthesized netlist, with an allowance for the buffers, hold cells and clock tree that repair adds.
+The partition and die sizes are redone from the first placement at ``LANES`` = 2 and recorded in runs/.
+
+The locked ``cells`` figures (124,000 and 60,000) are ceilings at twice each estimate. The partition at
+``LANES`` = 2 uses 52% of its ceiling and the top 57%. The working limit is the machine's capacity of about
+110,000 synthesized cells on one level.
 
 Timing
 ------
@@ -424,18 +482,24 @@ Die size
 ~~~~~~~~
 
 Channels between partitions, and between a partition and the die edge, are at most 12 um. We take 5 um at the
-die edge and 12 um for the centre channel, which carries the east and west pins to the spine.
+die edge and 12 um for the centre channel, which carries the east and west pins to the spine. For a partition
+of width W and height H:
 
-- Width: 5 + 175.0 + 70 + 175.0 + 5 = 430 um.
-- Height: 5 + 154.44 + 12 + 154.44 + 5 = 330.9 um.
-- Aspect 1.30, die area 0.142 mm^2.
+- Height: 5 + H + 12 + H + 5.
+- Width: 1.3 times the height, and at least 5 + W + 70 + W + 5, so that the spine is at least 70 um wide.
 
-The spine is 70 um wide because it must hold the 57 um north pin span and the wiring down the middle. About
-1,400 signals cross the die's east-west centre line inside the spine: the ``wr_*`` ports of the two south
-partitions (2 x 389), their ``bc_*`` ports (2 x 186) and the ``tap_*`` ports of the two north partitions
-(2 x 131). The vertical layers M3, M5 and M7 give about 4,500 tracks across 70 um, so these signals take
-about 31% of them before power straps and local wiring. The top's 6,709 um^2 of cells and SRAMs fill about
-29% of the spine, which leaves room for the register copies at each partition's pin edge.
+The lower bound from synthesis in Size and area (32,370 um^2 at the partition aspect of 1.13, about 191 x
+169 um) gives a die of at least 469 x 360 um (0.169 mm^2) with a spine of 76 um. The first estimate was
+430 x 330.9 um. Repair makes the partition larger than this bound, and the sizes from the first placement at
+``LANES`` = 2 are recorded in runs/.
+
+The spine must hold the 57 um north pin span and the wiring down the middle. About 1,400 signals cross the
+die's east-west centre line inside the spine: the ``wr_*`` ports of the two south partitions (2 x 389), their
+``bc_*`` ports (2 x 187) and the ``tap_*`` ports of the two north partitions (2 x 131). The vertical layers
+M3, M5 and M7 give about 4,500 tracks across 70 um, so these signals take about 31% of them before power
+straps and local wiring. The top's cells (about 7,600 um^2 with scan flops) and SRAMs (2,809 um^2) fill about
+39% of a spine 76 um wide and 350 um long, which leaves room for the register copies at each partition's pin
+edge.
 
 Partition interior
 ~~~~~~~~~~~~~~~~~~
@@ -443,16 +507,17 @@ Partition interior
 In the NW orientation (R0):
 
 - The eight grid SRAMs stand in a row along the north edge as four antenna pairs, one MY and one R0 in each
-  pair, with their pin edges facing a 6 to 8 um channel where that lane's read logic sits. The row is
-  8 x 16.72 + 4 x 7 = 161.8 um wide, which leaves about 13 um of the 175 um for halos.
+  pair, with their pin edges facing a 6 to 8 um channel where the return registers of that antenna sit. At
+  ``LANES`` = 2 lane a takes its words from the pairs of antennas a and a+2. The row is
+  8 x 16.72 + 4 x 7 = 161.8 um wide, which leaves about 29 um for halos in a partition 191 um wide.
 - The three state SRAMs and three prior SRAMs form a row along the south edge (the centre channel), toward
   the spine edge, facing the engines. The row is 3 x 16.72 + 3 x 8.36 = 75.2 um wide.
 - The lanes fill the band between the two rows. The engines and ``tap_out`` sit toward the spine edge.
 
 Partition heights are a multiple of two rows, so mirrored copies keep their rails. In the MX and R180 copies
-the M4 pins land on the top's M4 tracks only if the copy's top edge is at 24 nm modulo 48 nm. With 572 rows
-(a row count of 4 modulo 8) the height is 154.44 um, which is 24 nm modulo 48 nm, so every copy can have its
-origin on a 2.16 um grid (two rows and the M4 pitch) and keep its pins on track.
+the M4 pins land on the top's M4 tracks only if the copy's top edge is at 24 nm modulo 48 nm. A row count of
+4 modulo 8 gives such a height (572 rows, 154.44 um, in the first estimate), so every copy can have its origin
+on a 2.16 um grid (two rows and the M4 pitch) and keep its pins on track.
 
 Pins
 ~~~~
@@ -466,13 +531,14 @@ top, north                 1031   M5, M7       18.2           57 um       70 um 
 top, south                 131    M5, M7       18.2           7.2 um      70 um (spine)
 top, east                  82     M4, M6       18.2           4.5 um      12 um (channel)
 top, west                  3      M4, M6       18.2           0.2 um      12 um (channel)
-partition, spine edge      726    M4           10.4           70 um       154.4 um
+partition, spine edge      727    M4           10.4           70 um       H
 =========================  =====  ===========  =============  ==========  ===============
 
 The north count is ``s_axis_tdata`` (1024), ``s_axis_tuser`` (3), ``s_axis_tvalid``, ``s_axis_tready``,
 ``core_clk`` and ``core_rst_n``. At 57 um, M5 gives 593 slots and M7 gives 445, which is 1,038. The
-partition count comes from the port list in the interface specification: ``wr_*`` 389, ``bc_*`` 186,
-``tap_*`` 131, scan 18, clock and reset 2. That uses 45% of the 1,608 slots on the spine edge. Partition
+partition count comes from the port list in the interface specification: ``wr_*`` 389, ``bc_*`` 187,
+``tap_*`` 131, scan 18, clock and reset 2. That uses 45% of the 1,608 slots on a spine edge of 154.44 um, and
+a taller partition only adds slots. Partition
 signal pins are on M4 alone, because M4 and M6 tracks cannot both stay on grid in the mirrored copies. The
 clock pin is the M4 pin nearest the inner corner.
 
@@ -495,7 +561,8 @@ to the partition pins and to the top's own cells). The partition's share is smal
 fed from the top's M7 straps all over its area, so its current travels only a short way down the stack.
 
 The analysis takes 3 mW per 256x64 and 2 mW per 256x32 at full rate. That is 39 mW of SRAMs per partition,
-1.44 W/mm^2 over its area before any logic. We plan with 2.2 W/mm^2 or more including the logic, and the
+1.44 W/mm^2 over the first estimate's area before any logic, and less over the larger partition that
+synthesis now gives. We plan with 2.2 W/mm^2 or more including the logic, and the
 first power run, recorded in runs/, replaces this estimate for both levels.
 
 Verification
@@ -514,7 +581,8 @@ system testbench, and by the unit tests of the Kalman engine and of the partitio
      - stimulus and check
    * - ``+test=workload``
      - Sustained tiles with input offered every cycle and ``m_axis_tready`` high. Prints
-       ``FIGURE tile_cycles N``, which must be at most 1058, and gives the activity for power analysis.
+       ``FIGURE tile_cycles N``, which must be within the limit in Throughput, and gives the activity for
+       power analysis.
    * - ``+test=backtoback``
      - Soft and prior beats back to back every cycle, with the kinds interleaved in several orders within a
        tile.
