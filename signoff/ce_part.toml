@@ -21,3 +21,16 @@ sdc = ["constraints/ce_part.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ce_part.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and scan enable and test mode only open clock gates and stop the SRAMs in test"
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 35.0]
+output_pct = [0.0, 35.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2
