@@ -1,0 +1,44 @@
+export DESIGN_NAME     = ce_part
+export DESIGN_NICKNAME = ce_part
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/ce_part/synth.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/ce_part.func.sdc
+export ADDITIONAL_LEFS     += $(SRAM_LEFS)
+export ADDITIONAL_LIBS     += $(SRAM_LIBS)
+
+# FLOORPLAN
+# The utilization target counts cells and macros over the core at the final layout.
+# Placement alone added 25% to the scan netlist's cell area, mostly buffers for the 60 ps
+# slew limit, and the clock tree and hold cells come on top of that.
+# The shape is the first estimate's 175 by 155 um, and LANE_BAND is the least height
+# between the two SRAM rows.
+export CORE_UTIL_TARGET  = 62
+export AREA_GROWTH       = 0.35
+export CORE_ASPECT       = 1.13
+export CORE_MARGIN       = 1.08
+export LANE_BAND         = 40
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/size_core.tcl
+
+# PINS
+# Groups from south to north along the east edge, core_clk at the inner corner
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export PIN_LAYER     = M4
+export PIN_ORDER     = core_clk core_rst_n test_mode scan_* wr_prior_* tap_* bc_* wr_grid_*
+
+# MACROS
+# The channel in front of each SRAM pin edge holds the read register and about five
+# hold buffers on every SRAM input.
+export GRID_SRAM_PATTERN   ?= *grid*
+export STATE_SRAM_PATTERN  ?= *state*
+export MACRO_CHANNEL       = 8.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+
+# ROUTING
+export MAX_ROUTING_LAYER = $(word 2,$(GRADE_PART_ROUTING_LAYERS))
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70

@@ -1,0 +1,48 @@
+export DESIGN_NAME     = ce_top
+export DESIGN_NICKNAME = ce_top
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/ce_top/synth.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/ce_top.func.sdc
+
+# The partition enters as its abstract and one timing view a corner
+PART_VIEWS              = $(WORK_HOME)/results/asap7/ce_part/base
+export PART_SLOW_LIBS   = $(PART_VIEWS)/ce_part_slow.lib
+export PART_FAST_LIBS   = $(PART_VIEWS)/ce_part_fast.lib
+export ADDITIONAL_LEFS += $(SRAM_LEFS) $(PART_VIEWS)/ce_part.lef
+export ADDITIONAL_LIBS += $(SRAM_LIBS) $(PART_SLOW_LIBS)
+
+# FLOORPLAN
+# The die is the four partitions around the spine, 1.3 to 1 unless the spine would be
+# narrower than its minimum.
+export DIE_ASPECT        = 1.3
+export MIN_SPINE         = 70
+export EDGE_CHANNEL      = 5.4
+export CENTRE_CHANNEL    = 10.8
+export MAX_CHANNEL       = 12
+export CORE_MARGIN       = 1.08
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/size_die.tcl
+
+# PINS
+# Each group is pattern:edge:layers, placed in this order nearest to the spine axis
+# (north and south) or the centre channel (east and west), every second track.
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export PIN_SIDES     = core_clk:N:M7 s_axis_*:N:M5+M7 core_rst_n:N:M5+M7 \
+                       m_axis_*:S:M5+M7 rt_*:W:M4+M6 scan_*:E:M4+M6 test_mode:E:M4+M6
+
+# MACROS
+# The soft SRAMs start SOFT_SRAM_OFFSET north of the centre line, which is left to the
+# broadcast logic.
+export PART_ORIENTATIONS   = R0 MY MX R180
+export SOFT_SRAM_OFFSET    = 15
+export MACRO_CHANNEL       = 8.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+
+# ROUTING
+export MAX_ROUTING_LAYER = $(word 2,$(GRADE_TOP_ROUTING_LAYERS))
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70

@@ -1,0 +1,45 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [expr { double([$core xMin]) / [$block getDbUnitsPerMicron] }]
+set core_y [expr { double([$core yMin]) / [$block getDbUnitsPerMicron] }]
+
+# STANDARD CELL GRID
+# Rails and M5/M6 straps serve the spine and the channels as in the partitions. M7
+# straps cross the whole die, and the partitions' M6 supply pins under it. M8 and M9
+# straps lie under the bumps: VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at
+# (50 + 50i, 50 + 50j) um, 16 um pads, so each net has a strap every 50 um both ways.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+set bump_width 1.6
+add_pdn_stripe -grid core -layer M8 -width $bump_width -spacing [expr { 25 - $bump_width }] -pitch 50 \
+  -offset [expr { 25 - $bump_width / 2 - $core_y }]
+add_pdn_stripe -grid core -layer M9 -width $bump_width -spacing [expr { 25 - $bump_width }] -pitch 50 \
+  -offset [expr { 25 - $bump_width / 2 - $core_x }]
+
+# pdngen's default via arrays break the V6 and V8 spacing rules, hence the cut pitches
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells ce_part
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM GRID
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+    $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid sram -layers {M4 M5}

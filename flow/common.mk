@@ -1,0 +1,48 @@
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow/scripts
+export PLATFORM      = asap7
+export SKIP_REPORT_METRICS = 1
+
+# Derates, slew limits and layer rules of the long-life grade, derived from the kit
+include $(PROJECT_ROOT)/build/kit/grade.mk
+
+# LIBRARIES
+# LVT comes first and gives the flops and clock buffers. RVT and SLVT serve repair.
+export ASAP7_USE_VT  = LVT RVT SLVT
+export CORNER        = WC
+
+SRAM_DIR             = $(FLOW_HOME)/platforms/asap7
+export SRAM_LEFS     = $(SRAM_DIR)/lef/fakeram_256x64.lef \
+                       $(SRAM_DIR)/lef/fakeram7_256x32.lef
+export SRAM_LIBS     = $(SRAM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                       $(SRAM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Both corners are loaded so that repair sees setup at SS and hold at FF. The SRAMs
+# have a typical view only, which serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_FAST_LIBS)
+
+# FLOORPLAN
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+export FASTROUTE_TCL         = $(FLOW_SCRIPTS)/routing_layers.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+export TAPCELL_TCL           = $(FLOW_SCRIPTS)/taps.tcl
+export SCAN_SKIP_PATTERN    ?= *sync*.stage1*
+
+# Taps every 25 um on alternate rows keep every cell within 12.5 um of a tap on
+# both of its wells, well inside the kit's 30 um.
+export TAP_DISTANCE          = 25
+
+# ROUTING
+# Clock nets may use the leaf layers, and their wires are estimated on the lowest trunk layer
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = $(word 1,$(GRADE_LEAF_LAYERS))
+export CLOCK_TRUNK_LAYER     = $(word 1,$(GRADE_PART_TRUNK_LAYERS))
+export ROUTING_ADJUSTMENT    = 0.25
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
