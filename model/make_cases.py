@@ -6,8 +6,9 @@ from pathlib import Path
 
 import numpy as np
 
+import ce_arith as arith
 import ce_model as model
-from ce_model import Beat, Config, KIND_GRID, KIND_SOFT, KIND_PRIOR
+from ce_model import Beat, Config, KIND_GRID, KIND_SOFT, KIND_PRIOR, KIND_CONFIG
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -145,7 +146,12 @@ def make_tile(rng, scene):
     prior_i = quantize(prior.real, 14, 16)
     prior_q = quantize(prior.imag, 14, 16)
 
-    tile = model.TileData(
+    tile = tile_from_arrays(grid_i, grid_q, mean_i, mean_q, variance_word, prior_i, prior_q)
+    return tile, channel
+
+
+def tile_from_arrays(grid_i, grid_q, mean_i, mean_q, variance_word, prior_i, prior_q):
+    return model.TileData(
         grid=[list(zip(grid_i[antenna].tolist(), grid_q[antenna].tolist())) for antenna in range(model.ANTENNAS)],
         mean=[[(int(mean_i[n, 0]), int(mean_q[n, 0])), (int(mean_i[n, 1]), int(mean_q[n, 1]))]
               for n in range(model.RE_PER_TILE)],
@@ -154,7 +160,57 @@ def make_tile(rng, scene):
                  for rb in range(model.RB_PER_TILE)]
                 for layer in range(model.LAYERS)]
                for antenna in range(model.ANTENNAS)])
-    return tile, channel
+
+
+# TILES SHAPED BY WINDOW
+# These tiles drive the Kalman arithmetic to its limits rather than model a radio channel. Every RB window
+# (layer, RB, symbol) gets its own soft-mean level and variance, so N can be set anywhere from 0 to 2^20.
+
+WINDOWS = (model.LAYERS, model.RB_PER_TILE, model.SYMBOLS)
+
+
+def shaped_tile(rng, mean_level, variance_level, channel, noise_power, prior):
+    """A tile from mean levels (Q1.6 LSB) and variances (Q4.12) by window, and a channel [antenna, layer, RB]
+    and priors [antenna, layer, RB, symbol] in real units."""
+    element = np.arange(model.RE_PER_TILE)
+    symbol_of = element // model.SC_PER_TILE
+    rb_of = element % model.SC_PER_TILE // model.SC_PER_RB
+
+    # means of random sign, clipped to -128 and 127 where the level is above full scale
+    level = np.asarray(mean_level, dtype=float)[:, rb_of, symbol_of].T
+    spread = rng.uniform(0.75, 1.0, size=(2,) + level.shape)
+    sign = rng.choice([-1.0, 1.0], size=(2,) + level.shape)
+    mean_i = quantize(sign[0] * level * spread[0] / 64, 6, 8)
+    mean_q = quantize(sign[1] * level * spread[1] / 64, 6, 8)
+    variance = np.asarray(variance_level, dtype=float)[:, rb_of, symbol_of].T
+    variance_word = np.clip(np.rint(variance * rng.uniform(0.9, 1.0, size=variance.shape)), 0, 65535)
+    variance_word = variance_word.astype(np.int64)
+
+    # received grid from the means themselves, saturated to 16 bits
+    sent = (mean_i + 1j * mean_q) / 64
+    received = np.einsum("aln,nl->an", channel[:, :, rb_of], sent)
+    received += complex_normal(rng, received.shape, noise_power)
+
+    return tile_from_arrays(quantize(received.real, 12, 16), quantize(received.imag, 12, 16),
+                            mean_i, mean_q, variance_word,
+                            quantize(prior.real, 14, 16), quantize(prior.imag, 14, 16))
+
+
+def random_channel(rng, low, high):
+    shape = (model.ANTENNAS, model.LAYERS, model.RB_PER_TILE)
+    return rng.uniform(low, high, size=shape) * np.exp(2j * np.pi * rng.random(shape))
+
+
+def noisy_prior(rng, channel, power):
+    shape = channel.shape + (model.SYMBOLS,)
+    return channel[..., None] + complex_normal(rng, shape, power)
+
+
+def full_scale_prior(rng):
+    """Priors with I and Q of random sign near 2, so most saturate to -32768 or 32767."""
+    shape = (2, model.ANTENNAS, model.LAYERS, model.RB_PER_TILE, model.SYMBOLS)
+    parts = rng.choice([-1.0, 1.0], size=shape) * rng.uniform(1.9, 2.1, size=shape)
+    return parts[0] + 1j * parts[1]
 
 
 # BEAT ORDER
@@ -282,6 +338,44 @@ def case_numeric(rng):
     beats.append(model.config_beat(replace(floored.config(), sigma2=0)))
     tile, _ = make_tile(rng, floored)
     beats += arrange(model.tile_beats(tile), NATURAL, mark=True)
+
+    # Full scale. The smoother overshoots 16 bits only where a is below 1, neighbouring forward taps saturate
+    # with the same sign and q is comparable to P_f. That needs a = 0.75 with sigma^2 and q both at 0.5.
+    levels = rng.choice([8.0, 20.0, 60.0, 140.0, 140.0], size=WINDOWS)
+    variances = rng.choice([0.0, 0.0, 20000.0, 45000.0, 60000.0, 65535.0], size=WINDOWS)
+    silent = rng.random(WINDOWS) < 0.1
+    levels[silent] = 0.0
+    variances[silent] = 65535.0
+    tile = shaped_tile(rng, levels, variances, random_channel(rng, 2.5, 4.0), 0.05, full_scale_prior(rng))
+    beats.append(model.config_beat(Config(a=49152, sigma2=to_uf16(0.5), q=to_uf16(0.5), p0=0xFFFF, rb_base=62)))
+    beats += arrange(model.tile_beats(tile), NATURAL, mark=True)
+
+    # sigma^2 = 0 and q = 0. RB 1 has no soft information, so its P_f is set by the floored sigma^2 alone,
+    # and RB 0 has N below 1, where the floor still shows in P_f.
+    levels = np.zeros(WINDOWS)
+    variances = np.zeros(WINDOWS)
+    levels[:, 0, :] = rng.uniform(2.0, 14.0, size=(model.LAYERS, model.SYMBOLS))
+    levels[:, 2, :] = rng.uniform(30.0, 64.0, size=(model.LAYERS, model.SYMBOLS))
+    variances[:, 2, :] = rng.uniform(0.0, 3000.0, size=(model.LAYERS, model.SYMBOLS))
+    channel = random_channel(rng, 0.3, 1.0)
+    tile = shaped_tile(rng, levels, variances, channel, 1e-3, noisy_prior(rng, channel, 0.05))
+    beats.append(model.config_beat(Config(a=58982, sigma2=0, q=0, p0=to_uf16(1.0), rb_base=63)))
+    beats += arrange(model.tile_beats(tile), NATURAL, mark=True)
+
+    # Least sigma^2 with weak means (N mostly below 2). P_f then sits near 2^-47, where it underflows.
+    levels = rng.uniform(3.0, 28.0, size=WINDOWS)
+    variances = np.where(rng.random(WINDOWS) < 0.3, rng.uniform(0.0, 300.0, size=WINDOWS), 0.0)
+    channel = random_channel(rng, 0.3, 1.0)
+    tile = shaped_tile(rng, levels, variances, channel, 1e-4, noisy_prior(rng, channel, 0.01))
+    beats.append(model.config_beat(Config(a=65535, sigma2=0x0400, q=to_uf16(2.0 ** -44), p0=0x0400, rb_base=64)))
+    beats += arrange(model.tile_beats(tile), NATURAL, mark=True)
+
+    # a = 0 and P0 = 0
+    levels = rng.choice([8.0, 20.0, 60.0, 140.0], size=WINDOWS)
+    variances = rng.choice([0.0, 0.0, 30000.0, 65535.0], size=WINDOWS)
+    tile = shaped_tile(rng, levels, variances, random_channel(rng, 1.5, 3.5), 0.05, full_scale_prior(rng))
+    beats.append(model.config_beat(Config(a=0, sigma2=to_uf16(0.01), q=to_uf16(1.0), p0=0, rb_base=511)))
+    beats += arrange(model.tile_beats(tile), NATURAL, mark=True)
     return beats
 
 
@@ -333,12 +427,165 @@ CASE_LIST = [
      "five tiles with new configurations before tiles 1, 3 and 4, where tile 4 is unmarked and keeps "
      "the configuration of tile 3."),
     ("numeric", case_numeric, 104,
-     "three tiles: a static channel at 40 dB, RBs with all-zero soft symbols (N = 0), and sigma^2 = 0."),
+     "seven tiles: a static channel at 40 dB, RBs with all-zero soft symbols (N = 0), sigma^2 = 0, "
+     "then full-scale taps and N up to 2^20, sigma^2 = 0 with q = 0, P_f near underflow, and a = 0."),
     ("short", case_short, 105,
      "two tiles at 20 dB for the reset runs."),
     ("random", case_random, 112,
      "four tiles with random kind order, random configurations and marks on tiles 0 and 2."),
 ]
+
+
+# NUMERIC CENSUS
+# The forward and smoother steps are traced again here to see the values before rounding and saturation.
+# Each traced step is checked against the model's result to keep the trace in step with the arithmetic.
+
+TAP_LOW = -(1 << 15)
+TAP_HIGH = (1 << 15) - 1
+LARGE_INNOVATION = 1 << 24
+
+
+def forward_trace(acc, norm, h_prev, p_prev, a_coeff, q_uf, sigma2_uf):
+    """P_f' as xf, the innovations and the unsaturated taps of one forward step."""
+    sigma2 = arith.uf_to_xf(arith.uf_floor(sigma2_uf))
+    q = arith.uf_to_xf(q_uf)
+    a = arith.fixed_to_xf(a_coeff, 16)
+    n = arith.fixed_to_xf(norm, 12)
+    a2 = arith.xf_mul(a, a)
+    c_gain = arith.xf_mul(a2, n)
+    c_offset = arith.xf_add(arith.xf_mul(q, n), sigma2)
+    c_num_gain = arith.xf_mul(sigma2, a2)
+    c_num_offset = arith.xf_mul(sigma2, q)
+
+    p_f = arith.uf_to_xf(p_prev)
+    p_pred = arith.xf_add(arith.xf_mul(a2, p_f), q)
+    recip = arith.xf_recip(arith.xf_add(arith.xf_mul(c_gain, p_f), c_offset))
+    p_new = arith.xf_mul(arith.xf_add(arith.xf_mul(c_num_gain, p_f), c_num_offset), recip)
+    gain = arith.XF_ZERO if norm == 0 else arith.xf_mul(recip, p_pred)
+
+    innovations = []
+    sums = []
+    for part in (0, 1):
+        h_pred = arith.scale_a(h_prev[part], a_coeff)
+        innovation = acc[part] - ((norm * h_pred) >> 8)
+        innovations.append(innovation)
+        sums.append(h_pred + arith.scale_fixed(innovation, gain, 4))
+    return p_new, innovations, sums
+
+
+def smoother_sums(h_f, p_f_uf, h_next, p_p_next_uf, a_coeff):
+    """The unsaturated taps of one smoother step."""
+    a = arith.fixed_to_xf(a_coeff, 16)
+    ratio = arith.xf_mul(arith.uf_to_xf(p_f_uf), arith.xf_recip(arith.uf_to_xf(p_p_next_uf)))
+    gain = arith.xf_mul(a, ratio)
+    return [h_f[part] + arith.scale_fixed(h_next[part] - arith.scale_a(h_f[part], a_coeff), gain, 0)
+            for part in (0, 1)]
+
+
+def stream_tiles(beats):
+    """Each tile of a stream with the configuration copy that the block gives it."""
+    block = model.Block()
+    loads = []
+    for beat in beats:
+        starting = beat.kind != KIND_CONFIG and block.load is None
+        block.accept(beat)
+        if starting:
+            loads.append(block.load)
+    return [(load.data, load.config) for load in loads]
+
+
+def norm_class(norm):
+    if norm < 1 << 18:
+        return "N below 2^18"
+    if norm < 1 << 19:
+        return "N from 2^18 to 2^19"
+    if norm >> 18 & 1:
+        return "N from 2^19, bit 18 set"
+    return "N from 2^19, bit 18 clear"
+
+
+CENSUS_LABELS = [
+    "forward taps above 32767", "forward taps below -32768",
+    "smoothed taps I above 32767", "smoothed taps I below -32768",
+    "smoothed taps Q above 32767", "smoothed taps Q below -32768",
+    "innovations from 2^24", "innovations from -2^24 down",
+    "N below 2^18", "N from 2^18 to 2^19", "N from 2^19, bit 18 clear", "N from 2^19, bit 18 set",
+    "sigma^2 = 0, q = 0, N = 0, P_f set by the floor", "sigma^2 = 0, N > 0, P_f set by the floor",
+    "P_f' at biased exponent -1 or 0", "P_f' at biased exponent 1 or 2",
+    "tiles with a = 0", "tiles with a = 65535", "tiles with P0 = 0", "tiles with P0 = 0x0400",
+    "tiles with P0 = 0xFFFF",
+]
+
+
+def numeric_census(beats):
+    """How often a stream reaches each corner of the Kalman arithmetic that the numeric case aims at."""
+    counts = dict.fromkeys(CENSUS_LABELS, 0)
+
+    def tally(label, condition=True):
+        counts[label] += int(condition)
+
+    for tile, config in stream_tiles(beats):
+        tracks, acc, norm = model.estimate(tile, config)
+        tally("tiles with a = 0", config.a == 0)
+        tally("tiles with a = 65535", config.a == 65535)
+        tally("tiles with P0 = 0", config.p0 == 0)
+        tally("tiles with P0 = 0x0400", config.p0 == 0x0400)
+        tally("tiles with P0 = 0xFFFF", config.p0 == 0xFFFF)
+        for layer in range(model.LAYERS):
+            for rb in range(model.RB_PER_TILE):
+                for value in norm[layer][rb]:
+                    tally(norm_class(value))
+
+        for antenna in range(model.ANTENNAS):
+            for layer in range(model.LAYERS):
+                for rb in range(model.RB_PER_TILE):
+                    track = tracks[antenna][layer][rb]
+
+                    # forward
+                    h = tile.prior[antenna][layer][rb][0]
+                    p = config.p0
+                    a = model.A_ONE
+                    q = 0
+                    for symbol in range(model.SYMBOLS):
+                        step_norm = norm[layer][rb][symbol]
+                        p_new, innovations, sums = forward_trace(acc[antenna][layer][rb][symbol], step_norm,
+                                                                 h, p, a, q, config.sigma2)
+                        assert arith.xf_to_uf(p_new) == track.p_f[symbol]
+                        assert tuple(arith.sat(value, 16) for value in sums) == track.h_f[symbol]
+                        for value in sums:
+                            tally("forward taps above 32767", value > TAP_HIGH)
+                            tally("forward taps below -32768", value < TAP_LOW)
+                        for value in innovations:
+                            tally("innovations from 2^24", value >= LARGE_INNOVATION)
+                            tally("innovations from -2^24 down", value <= -LARGE_INNOVATION)
+
+                        # Without the floor, sigma^2 = 0 would give P_f' = 0, stored as the least value.
+                        floor_shows = config.sigma2 >> 10 == 0 and track.p_f[symbol] != 0x0400
+                        silent = q == 0 and step_norm == 0
+                        tally("sigma^2 = 0, q = 0, N = 0, P_f set by the floor", floor_shows and silent)
+                        tally("sigma^2 = 0, N > 0, P_f set by the floor", floor_shows and step_norm > 0)
+
+                        biased = p_new[1] + arith.UF_BIAS
+                        tally("P_f' at biased exponent -1 or 0", p_new[0] != 0 and biased in (-1, 0))
+                        tally("P_f' at biased exponent 1 or 2", biased in (1, 2) and track.p_f[symbol] != 0x0400)
+
+                        h = track.h_f[symbol]
+                        p = track.p_f[symbol]
+                        a = config.a
+                        q = config.q
+
+                    # smoother
+                    for symbol in range(model.SYMBOLS - 2, -1, -1):
+                        sums = smoother_sums(track.h_f[symbol], track.p_f[symbol], track.h_s[symbol + 1],
+                                             track.p_p[symbol + 1], config.a)
+                        assert tuple(arith.sat(value, 16) for value in sums) == track.h_s[symbol]
+                        for part, value in zip("IQ", sums):
+                            tally(f"smoothed taps {part} above 32767", value > TAP_HIGH)
+                            tally(f"smoothed taps {part} below -32768", value < TAP_LOW)
+    return counts
+
+
+CENSUS = {"numeric": numeric_census}
 
 
 # CASE FILES
@@ -377,6 +624,9 @@ def main():
         stim_count, expect_count = write_case(name, description, beats)
         tiles = expect_count // model.OUT_BEATS
         print(f"{name:14s} {tiles} tiles  {stim_count:5d} stim beats  {expect_count:5d} expected beats")
+        if name in CENSUS:
+            for label, count in CENSUS[name](beats).items():
+                print(f"    {label:50s} {count:6d}")
 
 
 if __name__ == "__main__":

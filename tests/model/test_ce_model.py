@@ -188,6 +188,13 @@ def test_case_files_match_model():
         check_case(cases.CASES / name)
 
 
+def test_numeric_case_reaches_every_limit():
+    beats, _, _ = cases.read_case(cases.CASES / "numeric")
+    counts = cases.numeric_census(beats)
+    missing = [label for label, count in counts.items() if count == 0]
+    assert not missing, f"numeric case never reaches: {', '.join(missing)}"
+
+
 if __name__ == "__main__":
     tests = [(name, item) for name, item in list(globals().items()) if name.startswith("test_") and callable(item)]
     failed = 0
