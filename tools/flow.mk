@@ -51,3 +51,15 @@ flow-images:
 	LAYOUT_DEF=$(PART_RESULTS)/3_place.odb.def LAYOUT_IMAGE=$(FLOW_WORK)/ce_part_place.png $(IMAGE)
 	LAYOUT_DEF=$(TOP_RESULTS)/3_place.odb.def LAYOUT_IMAGE=$(FLOW_WORK)/ce_top_place.png \
 	  LAYOUT_LEFS=$(PART_RESULTS)/ce_part.lef $(IMAGE)
+
+# Legal placement, supplies and placed slack against signoff/pending. The flow's run target
+# pipes through tee, so the verdict is read from the log.
+PLACED_CHECK = RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed run
+
+placed-check:
+	$(ORFS) $(PART) $(PLACED_CHECK)
+	grep -q "PLACED PASS" $(FLOW_WORK)/logs/asap7/ce_part/base/check_placed.log
+	$(ORFS) $(TOP) $(PLACED_CHECK)
+	grep -q "PLACED PASS" $(FLOW_WORK)/logs/asap7/ce_top/base/check_placed.log
+
+.PHONY: placed-check
