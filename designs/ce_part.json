@@ -64,7 +64,17 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backtoback",
+      "+test=backpressure",
+      "+test=config_strobe",
+      "+test=numeric",
+      "+test=core_reset",
+      "+test=rt_reset",
+      "+test=both_resets",
+      "+test=slot_reset",
+      "+test=first_after_reset",
+      "+test=random"
     ],
     "timescale": "1ns/1ps"
   },
