@@ -121,8 +121,42 @@ module in_parser (
     hold_beat <= port_beat;
   end
 
+  // The hold-or-port select drives every bit of the work register, so it is kept as one flop for
+  // each 64-bit group, placed among the bits it steers.
+  localparam int PICK_GROUPS = 16;
+
+  logic [PICK_GROUPS-1:0] pick_hold;
+  logic [1:0]             next_kind;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_hold <= '0;
+    end else begin
+      pick_hold <= {PICK_GROUPS{hold_valid_next}};
+    end
+  end
+
   always_ff @(posedge work_clk) begin
-    work_beat <= hold_valid ? hold_beat : port_beat;
+    for (int group = 0; group < PICK_GROUPS; group++) begin
+      work_beat[64*group +: 64] <= pick_hold[group] ? hold_beat[64*group +: 64] : port_beat[64*group +: 64];
+    end
+    work_beat[1026:1024] <= pick_hold[PICK_GROUPS-1] ? hold_beat[1026:1024] : port_beat[1026:1024];
+  end
+
+  // WORK KIND
+  // Decoded as the work register loads, so go and work_done start from flops.
+  logic is_grid;
+  logic is_soft;
+  logic is_prior;
+  logic is_config;
+
+  assign next_kind = hold_valid ? hold_beat[1025:1024] : port_beat[1025:1024];
+
+  always_ff @(posedge work_clk) begin
+    is_grid   <= next_kind == 2'(KIND_GRID);
+    is_soft   <= next_kind == 2'(KIND_SOFT);
+    is_prior  <= next_kind == 2'(KIND_PRIOR);
+    is_config <= next_kind == 2'(KIND_CONFIG);
   end
 
   // PORT TILE COUNT
@@ -196,39 +230,28 @@ module in_parser (
     end
   end
 
-  // BEAT DECODE
+  // BEAT FIELDS
   logic [1023:0] data;
   logic          mark;
-  logic          is_grid;
-  logic          is_soft;
-  logic          is_prior;
-  logic          is_config;
 
-  assign data      = work_beat[1023:0];
-  assign mark      = work_beat[1026];
-  assign is_grid   = work_beat[1025:1024] == 2'(KIND_GRID);
-  assign is_soft   = work_beat[1025:1024] == 2'(KIND_SOFT);
-  assign is_prior  = work_beat[1025:1024] == 2'(KIND_PRIOR);
-  assign is_config = work_beat[1025:1024] == 2'(KIND_CONFIG);
+  assign data = work_beat[1023:0];
+  assign mark = work_beat[1026];
 
   // TILE LOAD STATE
   logic            tile_open;
   logic [7:0]      grid_count;       // beats of the load tile written, per kind
   logic [5:0]      soft_count;
   logic [5:0]      prior_count;
-  logic [1:0]      prior_phase;      // prior_count mod 3
+  logic [1:0]      prior_phase;      // prior beats taken since reset, mod 3
   logic [2:0]      soft_step;
-  logic [2:0][1:0] prior_written;    // writes of this beat, per RB SRAM
-  logic [2:0][6:0] prior_addr;       // next address in the bank, per RB SRAM
+  logic            soft_last;        // soft_step is the last write cycle of the beat
 
   logic            first;
   logic            kind_full;
   logic            go;
-  logic            soft_last;
   logic            prior_last;
   logic            tile_complete;
   logic [2:0]      prior_write;
-  logic [2:0][2:0] prior_item;       // prior of the slice that goes to each RB SRAM
 
   assign first     = ~tile_open & ~is_config;
   assign kind_full = (is_grid  & (grid_count  == 8'(GRID_BEATS))) |
@@ -251,37 +274,59 @@ module in_parser (
 
   // SOFT SEQUENCE
   // The last soft beat carries RE 496 to 503 only, so it stops after four write cycles.
-  assign soft_last = soft_step == ((soft_count == 6'(SOFT_BEATS - 1)) ? 3'd3 : 3'd7);
+  logic [2:0] soft_step_next;
+  logic [2:0] soft_step_end;
+
+  assign soft_step_next = soft_step + 3'd1;
+  assign soft_step_end  = (soft_count == 6'(SOFT_BEATS - 1)) ? 3'd3 : 3'd7;
 
   // PRIOR SEQUENCE
-  // Prior e = 8b + i of beat b goes to SRAM e mod 3, so SRAM r takes items i0, i0 + 3 and i0 + 6
-  // (below 8) with i0 = (r - 8b) mod 3, and its addresses simply count up through the tile.
-  logic [1:0] beat_offset;
+  // Prior e = 8b + i of beat b goes to SRAM e mod 3, so SRAM r takes items (r + b) mod 3, then 3 and
+  // 6 items further while below 8. Each SRAM keeps its next item as a one-hot select, with one copy
+  // for each partition slice, and its addresses simply count up through the tile. A tile has 42
+  // prior beats, a multiple of 3, so the phase runs on across tiles.
+  logic [2:0]            prior_pending;    // SRAM r still has an item of this beat to write
+  logic [2:0][7:0]       prior_next;       // one-hot next item, per RB SRAM
+  logic [3:0][2:0][7:0]  prior_pick;       // copies of prior_next, per partition slice
+  logic [2:0][6:0]       prior_addr;       // next address in the bank, per RB SRAM
+  logic [1:0]            phase_after;
+  logic [2:0][7:0]       beat_start;       // first item of each SRAM for the next beat
+  logic [2:0][7:0]       prior_next_d;
+  logic [2:0]            prior_final;
+  logic                  prior_beat_done;
+
+  assign phase_after = (prior_phase == 2'd2) ? 2'd0 : prior_phase + 2'd1;
 
   always_comb begin
-    case (prior_phase)
-      2'd1:    beat_offset = 2'd2;
-      2'd2:    beat_offset = 2'd1;
-      default: beat_offset = 2'd0;
-    endcase
+    for (int r = 0; r < 3; r++) begin
+      logic blocked;
+
+      beat_start[r]  = 8'b1 << ((r + int'(phase_after)) % 3);
+      prior_final[r] = |prior_next[r][7:5];
+      blocked        = prior_rd & (prior_sram == 2'(r));
+      prior_write[r] = go & is_prior & prior_pending[r] & ~blocked;
+    end
   end
 
   always_comb begin
     prior_last = 1'b1;
     for (int r = 0; r < 3; r++) begin
-      logic [1:0] first_item;
-      logic [1:0] items;
-      logic       pending;
-      logic       blocked;
-
-      first_item = 2'((r + 3 - int'(beat_offset)) % 3);
-      items      = (first_item == 2'd2) ? 2'd2 : 2'd3;
-      pending    = prior_written[r] < items;
-      blocked    = prior_rd & (prior_sram == 2'(r));
-      prior_write[r] = go & is_prior & pending & ~blocked;
-      prior_item[r]  = 3'(first_item) + 3'd3 * 3'(prior_written[r]);
-      if (pending && !(prior_write[r] && prior_written[r] + 2'd1 == items)) begin
+      if (prior_pending[r] && !(prior_write[r] && prior_final[r])) begin
         prior_last = 1'b0;
+      end
+    end
+  end
+
+  assign prior_beat_done = work_done & is_prior;
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      if (prior_beat_done) begin
+        prior_next_d[r] = beat_start[r];
+      end else if (prior_write[r]) begin
+        prior_next_d[r] = prior_next[r] << 3;
+      end else begin
+        prior_next_d[r] = prior_next[r];
       end
     end
   end
@@ -307,7 +352,9 @@ module in_parser (
       prior_count   <= '0;
       prior_phase   <= '0;
       soft_step     <= '0;
-      prior_written <= '0;
+      soft_last     <= 1'b0;
+      prior_pending <= 3'b111;
+      prior_next    <= {8'b100, 8'b010, 8'b001};
       prior_addr    <= '0;
     end else begin
       if (go && first) begin
@@ -315,14 +362,16 @@ module in_parser (
       end
 
       if (go && is_soft) begin
-        soft_step <= soft_last ? 3'd0 : soft_step + 3'd1;
+        soft_step <= soft_last ? 3'd0 : soft_step_next;
+        soft_last <= ~soft_last & (soft_step_next == soft_step_end);
       end
 
+      prior_next <= prior_next_d;
       for (int r = 0; r < 3; r++) begin
-        if (work_done && is_prior) begin
-          prior_written[r] <= '0;
-        end else if (prior_write[r]) begin
-          prior_written[r] <= prior_written[r] + 2'd1;
+        if (prior_beat_done) begin
+          prior_pending[r] <= 1'b1;
+        end else if (prior_write[r] && prior_final[r]) begin
+          prior_pending[r] <= 1'b0;
         end
         if (prior_write[r]) begin
           prior_addr[r] <= prior_addr[r] + 7'd1;
@@ -335,9 +384,9 @@ module in_parser (
       if (work_done && is_soft) begin
         soft_count <= soft_count + 6'd1;
       end
-      if (work_done && is_prior) begin
+      if (prior_beat_done) begin
         prior_count <= prior_count + 6'd1;
-        prior_phase <= (prior_phase == 2'd2) ? 2'd0 : prior_phase + 2'd1;
+        prior_phase <= phase_after;
       end
 
       if (tile_complete) begin
@@ -346,9 +395,16 @@ module in_parser (
         grid_count  <= '0;
         soft_count  <= '0;
         prior_count <= '0;
-        prior_phase <= '0;
         prior_addr  <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prior_pick <= {4{8'b100, 8'b010, 8'b001}};
+    end else begin
+      prior_pick <= {4{prior_next_d}};
     end
   end
 
@@ -359,6 +415,12 @@ module in_parser (
   assign cfg_data   = data[72:0];
 
   // SOFT WRITES
+  // Address and data load for every cycle of a soft beat in the work register. They are used only
+  // with soft_wr_en, which keeps the exact write.
+  logic soft_in_work;
+
+  assign soft_in_work = work_valid & is_soft;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       soft_wr_en <= 1'b0;
@@ -368,7 +430,7 @@ module in_parser (
   end
 
   always_ff @(posedge clk) begin
-    if (go && is_soft) begin
+    if (soft_in_work) begin
       soft_wr_bank    <= load_bank;
       soft_wr_addr    <= {soft_count[4:0], soft_step};
       soft_wr_data[0] <= data[128*soft_step +: 64];
@@ -377,7 +439,11 @@ module in_parser (
   end
 
   // SPINE STAGE
+  // The data registers load for every cycle that a beat of their kind is in the work register, and
+  // the enables alone mark the writes.
   logic                  grid_write;
+  logic                  grid_in_work;
+  logic                  prior_in_work;
   logic                  grid_en_spine;
   logic                  grid_bank_spine;
   logic [7:0]            grid_addr_spine;
@@ -388,7 +454,9 @@ module in_parser (
   logic                  grid_spine_clk;
   logic                  prior_spine_clk;
 
-  assign grid_write = go & is_grid;
+  assign grid_write    = go & is_grid;
+  assign grid_in_work  = work_valid & is_grid;
+  assign prior_in_work = work_valid & is_prior;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -410,14 +478,14 @@ module in_parser (
 
   clock_gate u_grid_spine_gate (
     .clk         (clk),
-    .enable      (grid_write | ~rst_n),
+    .enable      (grid_in_work | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (grid_spine_clk)
   );
 
   clock_gate u_prior_spine_gate (
     .clk         (clk),
-    .enable      ((|prior_write) | ~rst_n),
+    .enable      (prior_in_work | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (prior_spine_clk)
   );
@@ -429,12 +497,20 @@ module in_parser (
   always_ff @(posedge prior_spine_clk) begin
     for (int part = 0; part < 4; part++) begin
       for (int r = 0; r < 3; r++) begin
-        prior_data_spine[part][r] <= data[256*part + 32*prior_item[r] +: 32];
+        logic [31:0] word;
+
+        word = '0;
+        for (int item = 0; item < 8; item++) begin
+          word = word | ({32{prior_pick[part][r][item]}} & data[256*part + 32*item +: 32]);
+        end
+        prior_data_spine[part][r] <= word;
       end
     end
   end
 
   // PARTITION COPIES
+  // The copy enables follow the spine enables, which clear at the first reset edge, so they are
+  // clear from the second. Any reset is far longer than that.
   for (genvar part = 0; part < 4; part++) begin : g_part
     logic         grid_copy_clk;
     logic         prior_copy_clk;
@@ -442,16 +518,8 @@ module in_parser (
     logic [95:0]  prior_data_copy;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        wr_grid_en[part]  <= 1'b0;
-        wr_prior_en[part] <= '0;
-      end else begin
-        wr_grid_en[part]  <= grid_en_spine;
-        wr_prior_en[part] <= prior_en_spine;
-      end
-    end
-
-    always_ff @(posedge clk) begin
+      wr_grid_en[part]    <= grid_en_spine;
+      wr_prior_en[part]   <= prior_en_spine;
       wr_grid_bank[part]  <= grid_bank_spine;
       wr_grid_addr[part]  <= grid_addr_spine;
       wr_prior_addr[part] <= prior_addr_spine;
@@ -488,8 +556,15 @@ module in_parser (
       !(prior_rd && (prior_write & (3'b001 << prior_sram)) != 3'b000))
     else $error("in_parser: prior write issued against a broadcast read of the same SRAM");
 
+  prior_copies_agree: assert property (@(posedge clk) disable iff (!rst_n)
+      prior_pick == {4{prior_next}})
+    else $error("in_parser: a partition copy of the prior select differs from the select");
+
   slot_flag_taken: assert property (@(posedge clk) disable iff (!rst_n) slot_take |-> slot_flag)
     else $error("in_parser: marked tile accepted without the slot flag");
+
+  pick_follows_hold: assert property (@(posedge clk) disable iff (!rst_n) pick_hold == {PICK_GROUPS{hold_valid}})
+    else $error("in_parser: a work register select copy differs from hold_valid");
 
   port_not_overrun: assert property (@(posedge clk) disable iff (!rst_n)
       accept |-> !(port_valid && hold_valid && !work_free))

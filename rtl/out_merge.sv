@@ -48,14 +48,17 @@ module out_merge (
   assign tile_drained = capture_valid & capture_last;
 
   // FIFOS
-  logic [3:0][3:0]            write_ptr;
-  logic [3:0][3:0]            read_ptr;
-  logic [3:0][4:0]            fill;
+  // The pointers carry a wrap bit, so a FIFO is empty when they are equal. No count is kept,
+  // because m_axis_tready reaches pop late in the cycle.
+  logic [3:0][4:0]            write_ptr;
+  logic [3:0][4:0]            read_ptr;
+  logic [3:0]                 filled;
   logic [3:0][ENTRY_BITS-1:0] head;
   logic [3:0]                 pop;
 
   for (genvar part = 0; part < 4; part++) begin : g_part
     logic [ENTRY_BITS-1:0] entry [DEPTH];
+    logic [4:0]            fill;
 
     for (genvar index = 0; index < DEPTH; index++) begin : g_entry
       logic                  entry_clk;
@@ -63,7 +66,7 @@ module out_merge (
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      ((capture_valid[part] & (write_ptr[part] == 4'(index))) | ~rst_n),
+        .enable      ((capture_valid[part] & (write_ptr[part][3:0] == 4'(index))) | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (entry_clk)
       );
@@ -75,26 +78,26 @@ module out_merge (
       assign entry[index] = word;
     end
 
-    assign head[part] = entry[read_ptr[part]];
+    assign head[part]   = entry[read_ptr[part][3:0]];
+    assign filled[part] = write_ptr[part] != read_ptr[part];
+    assign fill         = write_ptr[part] - read_ptr[part];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_ptr[part] <= '0;
         read_ptr[part]  <= '0;
-        fill[part]      <= '0;
       end else begin
         if (capture_valid[part]) begin
-          write_ptr[part] <= write_ptr[part] + 4'd1;
+          write_ptr[part] <= write_ptr[part] + 5'd1;
         end
         if (pop[part]) begin
-          read_ptr[part] <= read_ptr[part] + 4'd1;
+          read_ptr[part] <= read_ptr[part] + 5'd1;
         end
-        fill[part] <= fill[part] + 5'(capture_valid[part]) - 5'(pop[part]);
       end
     end
 
     fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        capture_valid[part] |-> (fill[part] < 5'(DEPTH) || pop[part]))
+        capture_valid[part] |-> (fill < 5'(DEPTH) || pop[part]))
       else $error("out_merge: partition %0d sent a beat without credit", part);
   end
 
@@ -104,7 +107,7 @@ module out_merge (
   logic [3:0] group_beat;
   logic       load;
 
-  assign load = (fill[turn] != 5'd0) & (~m_axis_tvalid | m_axis_tready);
+  assign load = filled[turn] & (~m_axis_tvalid | m_axis_tready);
 
   for (genvar part = 0; part < 4; part++) begin : g_pop
     assign pop[part] = load & (turn == 2'(part));

@@ -46,3 +46,7 @@ export MAX_ROUTING_LAYER = $(word 2,$(GRADE_TOP_ROUTING_LAYERS))
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
+
+# Regions are set before the first global placement, so both passes keep to them
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
+export SLOT_REGION_HEIGHT           = 20
