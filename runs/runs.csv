@@ -2,3 +2,10 @@ run,date,level,stage reached,cells,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,
 synth_lanes4,2026-12-24,ce_part,synthesis,128848,-31,,,,,,"LANES = 4, WNS is the synthesis estimate of the layout, over the cell capacity"
 synth_lanes4,2026-12-24,ce_top,synthesis,34368,3,,,,,,"LANES = 4, partitions as black boxes, WNS is the synthesis estimate"
 synth_lanes2,2026-12-24,ce_part,synthesis,64610,3,,,,,,"LANES = 2, chosen, WNS is the synthesis estimate of the layout"
+synth_lanes2_array,2026-12-24,ce_part,synthesis,60198,2,,,,,18038,"LANES = 2 after the Kalman array's area cuts; WNS is the synthesis estimate of the layout"
+synth_lanes2_array,2026-12-24,ce_top,synthesis,34528,3,,,,,9160,"LANES = 2, partitions as black boxes; WNS is the synthesis estimate"
+place_lanes4,2026-12-24,ce_part,detailed placement,128848,-34.8,-131.1,-0.8,,,,"LANES = 4 netlist; core 260.1 x 230.6 um; superseded"
+place_lanes4,2026-12-24,ce_top,detailed placement,,-183.5,-9327,-0.9,,,,"LANES = 4 partitions; die 633.3 x 487.1 um; superseded"
+place_lanes2,2026-12-24,ce_part,detailed placement,60198,31.8,0,-0.9,,,37202,"die 207.2 x 183.6 um, 59.9% utilization, floorplan check clean"
+place_lanes2,2026-12-24,ce_top,detailed placement,34528,-339.0,-45206,-0.9,,,,"die 505.4 x 388.8 um; worst path the parser's prior write selection"
+place_lanes2_parser,2026-12-24,ce_top,detailed placement,,-274.4,-18100,,,,,"per-SRAM prior queues, output-merge pointers, region for the slot synchronizer"
