@@ -30,8 +30,11 @@ reason = "scan chains are stitched after placement, and scan enable and test mod
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_pct = [0.0, 35.0]
 output_pct = [0.0, 35.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[macro]]
+name = "ce_part"
+lef = "build/flow/results/asap7/ce_part/base/ce_part.lef"
