@@ -42,4 +42,4 @@ test: model-test unit-test lock-design-bench
 
 layout: grade synth part-place part-views top-place flow-check placed-check
 
-ci: test layout eq early
+ci: layout test eq early
