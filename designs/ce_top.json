@@ -93,7 +93,8 @@
   "model": "model/ce_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "ce_part"
   ],
   "platform": "asap7",
   "flow": {
