@@ -23,6 +23,9 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_FAST_LIBS)
 
+# The typical corner serves the partition's typical view and power at the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_TYPICAL_LIBS)
+
 # FLOORPLAN
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export FASTROUTE_TCL         = $(FLOW_SCRIPTS)/routing_layers.tcl

@@ -9,6 +9,7 @@ export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/ce_top.func.sdc
 PART_VIEWS              = $(WORK_HOME)/results/asap7/ce_part/base
 export PART_SLOW_LIBS   = $(PART_VIEWS)/ce_part_slow.lib
 export PART_FAST_LIBS   = $(PART_VIEWS)/ce_part_fast.lib
+export PART_TYPICAL_LIBS = $(PART_VIEWS)/ce_part_typical.lib
 export ADDITIONAL_LEFS += $(SRAM_LEFS) $(PART_VIEWS)/ce_part.lef
 export ADDITIONAL_LIBS += $(SRAM_LIBS) $(PART_SLOW_LIBS)
 
