@@ -35,6 +35,7 @@ VIEWS = $(ORFS) $(PART) VIEW_SOURCE=$(VIEW_SOURCE) RUN_SCRIPT=$(FLOW_ROOT)/flow/
 part-views:
 	$(VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
 	$(VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
+	$(VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
 
 top-place:
 	$(ORFS) $(TOP) synth
