@@ -91,8 +91,8 @@ Findings on the plan
        the smoother gain is 0/0. The error variance ends 8.5 dB worse than ideal.
      - Every stored P is a uf16 with its own exponent. The reciprocal input is raised to 2^-47, K is 0 when
        N is 0, and sigma^2 is raised to its least positive value.
-     - ``+test=numeric`` (40 dB static channel, an RB with N = 0, sigma^2 = 0), and the range study in the
-       plan
+     - ``+test=numeric`` (seven tiles: 40 dB static channel, RBs with N = 0, sigma^2 = 0, full scale, P_f near
+       underflow, a = 0), and the range study in the plan
    * - DR9
      - high
      - The first stage budget of 700 ps left out the derate on the unshared clock paths (about 50 ps) and the

@@ -592,7 +592,8 @@ system testbench, and by the unit tests of the Kalman engine and of the partitio
      - Configuration changes with strobes at several points of a tile's load, lane phase and smoother, and
        marked tiles waiting for their slot event.
    * - ``+test=numeric``
-     - A 40 dB static channel, an all-zero RB (N = 0) and sigma^2 = 0.
+     - Seven tiles: a 40 dB static channel, RBs with all-zero soft symbols (N = 0), sigma^2 = 0, full-scale
+       taps with N up to 2^20, sigma^2 = 0 with q = 0, P_f near underflow, and a = 0 with P0 = 0.
    * - ``+test=core_reset``
      - ``core_rst_n`` alone in mid-traffic, at the minimum length.
    * - ``+test=rt_reset``
