@@ -443,7 +443,10 @@ Requests that meet on one resource
        bank only once the lane phase that read it has ended
    * - soft SRAM
      - parser write, broadcast read
-     - as for the grid SRAMs
+     - never the same SRAM in one cycle: the parser writes the load bank and the broadcast reads the lane bank.
+       Both requests are registered beside the SRAMs. A soft write reaches its SRAM two cycles after the
+       parser issues it, and the tile sequencer sees a bank full two cycles after its last write is issued,
+       so the first read of a tile's soft symbols comes at least three cycles after its last soft write
    * - prior SRAM r
      - parser write, broadcast read
      - the top sends a write to SRAM r only in a cycle with no read of SRAM r, and both reach the SRAM with the
@@ -460,8 +463,9 @@ Flow control
 ------------
 
 ``s_axis_tready`` is low while a beat's SRAM writes are still pending (a soft beat takes 8 cycles and a prior
-beat at least 3), while the load bank that the beat needs is in use, while a marked tile waits for its slot
-event, and while any level of the reset tree is asserted. The lane phase never stalls inside a tile. Output
+beat at least 3, and the first beat of a tile one cycle more while its bank is claimed), while the load bank
+that the beat needs is in use, while a marked tile waits for its slot event, and while any level of the reset
+tree is asserted. The lane phase never stalls inside a tile. Output
 back-pressure only delays the start of later tiles. With input offered in every cycle and ``m_axis_tready``
 high, tiles come out about every 2020 cycles at ``LANES`` = 2 (1016 at ``LANES`` = 4). The throughput limit is
 5% over the lane phase: 2117 cycles at ``LANES`` = 2 and 1058 at ``LANES`` = 4.

@@ -4,17 +4,18 @@ module bcast (
   input  logic             rst_n,
   input  logic             start,
   input  logic             start_bank,
-  output logic             lane_bank,
-  input  logic [77:0]      lane_cfg,       // configuration copy of the tile in lane_bank
+  output logic             cfg_bank,       // bank of the running tile, for the configuration registers
+  input  logic [77:0]      lane_cfg,       // configuration copy of the tile in cfg_bank
   output logic             phase_last,
 
   // SOFT READS
   output logic             soft_rd_en,
+  output logic             soft_rd_bank,
   output logic             soft_rd_sram,
   output logic [7:0]       soft_rd_addr,
   input  logic [3:0][63:0] soft_word,
 
-  // PRIOR READS AT THE ISSUE POINT
+  // PRIOR READS ONE CYCLE BEFORE THE ISSUE POINT
   output logic             prior_rd,
   output logic [1:0]       prior_sram,
 
@@ -50,7 +51,6 @@ module bcast (
   typedef struct packed {
     logic        tile_start;
     logic        bank;
-    logic [77:0] cfg;
     logic        prior_rd;
     logic [1:0]  prior_sram;
     logic [7:0]  prior_addr;
@@ -66,8 +66,6 @@ module bcast (
     logic [3:0]  sym;
     logic [31:0] mean;
     logic        norm_valid;
-    logic [20:0] norm0;
-    logic [20:0] norm1;
   } lane_beat_t;
 
   // PHASE COUNTERS
@@ -75,6 +73,7 @@ module bcast (
   // step 2 LANES + x is lane cycle x. The lane counters hold symbol, group, RB, subcarrier and layer of x.
   logic              active;
   logic [STEP_W-1:0] step;
+  logic              lane_bank;    // bank of the running tile
   logic              lane;
   logic [3:0]        sym;
   logic              group;
@@ -135,33 +134,40 @@ module bcast (
     end
   end
 
+  // soft_rd_bank and cfg_bank repeat lane_bank for the soft buffer and the configuration registers,
+  // which lie on either side of the soft SRAMs, so that no net of lane_bank has to cross them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active    <= 1'b0;
-      step      <= '0;
-      lane_bank <= 1'b0;
-      layer     <= 1'b0;
-      sub       <= '0;
-      rb        <= '0;
-      group     <= 1'b0;
-      sym       <= '0;
+      active       <= 1'b0;
+      step         <= '0;
+      lane_bank    <= 1'b0;
+      cfg_bank     <= 1'b0;
+      soft_rd_bank <= 1'b0;
+      layer        <= 1'b0;
+      sub          <= '0;
+      rb           <= '0;
+      group        <= 1'b0;
+      sym          <= '0;
     end else begin
       active <= active_next;
       if (start || active) begin
         step <= step_next;
       end
-      lane_bank <= bank_next;
-      layer     <= layer_next;
-      sub       <= sub_next;
-      rb        <= rb_next;
-      group     <= group_next;
-      sym       <= sym_next;
+      lane_bank    <= bank_next;
+      cfg_bank     <= bank_next;
+      soft_rd_bank <= bank_next;
+      layer        <= layer_next;
+      sub          <= sub_next;
+      rb           <= rb_next;
+      group        <= group_next;
+      sym          <= sym_next;
     end
   end
 
   // PRIOR READS
-  // Decoded one cycle ahead so that the parser compares its prior writes against a register. The reads of
-  // a window fetch the priors of the next one, layer 0 before layer 1 and lane 0 first within a layer.
+  // Decoded from the next counter values, so these flops line up with the counters. The issue register
+  // below adds a cycle, in which the parser takes them into its own registers. The reads of a window fetch
+  // the priors of the next one, layer 0 before layer 1 and lane 0 first within a layer.
   logic       prologue_next;
   logic       final_window_next;
   logic       window_read_next;
@@ -211,7 +217,8 @@ module bcast (
   // The read counters step through the lane cycles four steps ahead of the lane counters. RE n is read in
   // the layer 0 step of its own read cycle, and its grid word in that of subcarrier 2m+1, two steps before
   // the lane cycle of subcarrier 2m. read_word is the grid beat number of the pair, which is also the soft
-  // address, and it goes back to the symbol's first pair when the next group pass starts.
+  // address, and it goes back to the symbol's first pair when the next group pass starts. The soft buffer
+  // registers each request, so the word of RE n is held from three steps after its read to six.
   logic [STEP_W:0] read_target;    // step of the lane cycle that this step's reads serve
   logic            read_active;
   logic            read_layer;
@@ -261,10 +268,11 @@ module bcast (
   assign grid_rd      = read_active & ~read_layer & read_sub[0];
 
   // NORMALIZER
-  // The squares stage works on RE n in the two steps before its lane cycles, and the sum takes its term at
-  // the layer 0 lane cycle, so N of a window is complete in the cycle of bc_last. Lane cycles start on a
-  // multiple of four steps and a symbol pass is a multiple of four lane cycles, so step[1] is the parity
-  // of the RE in the lane cycles and the inverse of it in the two steps before.
+  // The squares stage works on RE n in the step before its lane cycles, and the sum takes its term at the
+  // layer 1 lane cycle, so N of a window is complete in the cycle after bc_last and skips the issue
+  // register. Lane cycles start on a multiple of four steps and a symbol pass is a multiple of four lane
+  // cycles, so step[1] is the parity of the RE in the lane cycles and the inverse of it in the two steps
+  // before.
   logic [63:0]      norm_word;
   logic [1:0][14:0] square_i;
   logic [1:0][14:0] square_q;
@@ -290,68 +298,78 @@ module bcast (
       square_q[l] <= product_q[14:0];
       variance[l] <= norm_word[32 + 16*l +: 16];
       term[l]     <= 17'(square_i[l]) + 17'(square_q[l]) + 17'(variance[l]);
-      if (lane && !layer) begin
+      if (lane && layer) begin
         norm[l] <= (sub == 4'd0) ? 21'(term[l]) : norm[l] + 21'(term[l]);
       end
     end
   end
 
-  // ISSUE POINT
-  lane_beat_t issue;
+  // LANE BEAT
+  lane_beat_t beat;
 
   always_comb begin
-    issue.tile_start = active & (step == '0);
-    issue.bank       = lane_bank;
-    issue.cfg        = lane_cfg;
-    issue.prior_rd   = prior_rd;
-    issue.prior_sram = prior_sram;
-    issue.prior_addr = prior_addr;
-    issue.grid_rd    = grid_rd;
-    issue.grid_addr  = read_word;
-    issue.group      = read_group;
-    issue.valid      = lane;
-    issue.layer      = layer;
-    issue.odd        = sub[0];
-    issue.first      = (sub == 4'd0) & ~layer;
-    issue.last       = (sub == 4'd11) & layer;
-    issue.rb         = rb;
-    issue.sym        = sym;
-    issue.mean       = soft_word[{lane_bank, step[1]}][31:0];
-    issue.norm_valid = lane & (sub == 4'd11) & layer;
-    issue.norm0      = norm[0];
-    issue.norm1      = norm[1];
+    beat.tile_start = active & (step == '0);
+    beat.bank       = lane_bank;
+    beat.prior_rd   = prior_rd;
+    beat.prior_sram = prior_sram;
+    beat.prior_addr = prior_addr;
+    beat.grid_rd    = grid_rd;
+    beat.grid_addr  = read_word;
+    beat.group      = read_group;
+    beat.valid      = lane;
+    beat.layer      = layer;
+    beat.odd        = sub[0];
+    beat.first      = (sub == 4'd0) & ~layer;
+    beat.last       = (sub == 4'd11) & layer;
+    beat.rb         = rb;
+    beat.sym        = sym;
+    beat.mean       = soft_word[{lane_bank, step[1]}][31:0];
+    beat.norm_valid = lane & (sub == 4'd11) & layer;
   end
 
-  // SPINE STAGE AND PARTITION COPIES
-  lane_beat_t spine;
-  lane_beat_t copy [4];
+  // ISSUE, SPINE AND PARTITION COPIES
+  // Each half of the die has its own spine register, so neither has to serve pins at both ends. The
+  // configuration skips the issue register, because a partition reads bc_cfg only with bc_tile_start
+  // and lane_cfg holds from the first step of a tile to the next start. That cycle is spent on a
+  // third register toward the south pins instead. Only the issue register is reset, which keeps the
+  // reset out of the paths that cross the soft SRAMs. The strobes in the spine and copy registers
+  // follow it and are clear from the third reset edge, far inside any reset.
+  lane_beat_t       issue;
+  lane_beat_t       spine [2];         // north half, south half
+  lane_beat_t       copy [4];
+  logic [1:0][20:0] spine_norm [2];
+  logic [1:0][20:0] copy_norm [4];
+  logic [77:0]      spine_cfg;
+  logic [77:0]      south_cfg;
+  logic [77:0]      copy_cfg [4];
 
   always_ff @(posedge clk) begin
-    spine <= issue;
+    issue         <= beat;
+    spine[0]      <= issue;
+    spine[1]      <= issue;
+    spine_norm[0] <= norm;
+    spine_norm[1] <= norm;
+    spine_cfg     <= lane_cfg;
+    south_cfg     <= spine_cfg;
     if (!rst_n) begin
-      spine.tile_start <= 1'b0;
-      spine.prior_rd   <= 1'b0;
-      spine.grid_rd    <= 1'b0;
-      spine.valid      <= 1'b0;
-      spine.norm_valid <= 1'b0;
+      issue.tile_start <= 1'b0;
+      issue.prior_rd   <= 1'b0;
+      issue.grid_rd    <= 1'b0;
+      issue.valid      <= 1'b0;
+      issue.norm_valid <= 1'b0;
     end
   end
 
   for (genvar part = 0; part < 4; part++) begin : g_part
     always_ff @(posedge clk) begin
-      copy[part] <= spine;
-      if (!rst_n) begin
-        copy[part].tile_start <= 1'b0;
-        copy[part].prior_rd   <= 1'b0;
-        copy[part].grid_rd    <= 1'b0;
-        copy[part].valid      <= 1'b0;
-        copy[part].norm_valid <= 1'b0;
-      end
+      copy[part]      <= spine[part / 2];
+      copy_norm[part] <= spine_norm[part / 2];
+      copy_cfg[part]  <= (part < 2) ? spine_cfg : south_cfg;
     end
 
     assign bc_tile_start[part] = copy[part].tile_start;
     assign bc_bank[part]       = copy[part].bank;
-    assign bc_cfg[part]        = copy[part].cfg;
+    assign bc_cfg[part]        = copy_cfg[part];
     assign bc_prior_rd[part]   = copy[part].prior_rd;
     assign bc_prior_sram[part] = copy[part].prior_sram;
     assign bc_prior_addr[part] = copy[part].prior_addr;
@@ -367,8 +385,8 @@ module bcast (
     assign bc_sym[part]        = copy[part].sym;
     assign bc_mean[part]       = copy[part].mean;
     assign bc_norm_valid[part] = copy[part].norm_valid;
-    assign bc_norm0[part]      = copy[part].norm0;
-    assign bc_norm1[part]      = copy[part].norm1;
+    assign bc_norm0[part]      = copy_norm[part][0];
+    assign bc_norm1[part]      = copy_norm[part][1];
   end
 
 endmodule

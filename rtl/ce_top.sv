@@ -51,9 +51,9 @@ module ce_top (
   logic [72:0] cfg_data;
   logic        load_claim;
   logic        load_mark;
-  logic        load_full;
+  logic        load_open;
   logic        load_bank;
-  logic        lane_bank;
+  logic        cfg_bank;
   logic [77:0] lane_cfg;
 
   slot_sync u_slot_sync (
@@ -74,7 +74,7 @@ module ce_top (
     .tile_first (load_claim),
     .tile_mark  (load_mark),
     .tile_bank  (load_bank),
-    .read_bank  (lane_bank),
+    .read_bank  (cfg_bank),
     .tile_cfg   (lane_cfg)
   );
 
@@ -107,7 +107,7 @@ module ce_top (
     .slot_flag     (slot_flag),
     .load_claim    (load_claim),
     .load_mark     (load_mark),
-    .load_full     (load_full),
+    .load_open     (load_open),
     .load_bank     (load_bank),
     .slot_take     (slot_take),
     .cfg_write     (cfg_write),
@@ -129,23 +129,25 @@ module ce_top (
 
   // SOFT SYMBOLS
   logic             soft_rd_en;
+  logic             soft_rd_bank;
   logic             soft_rd_sram;
   logic [7:0]       soft_rd_addr;
   logic [3:0][63:0] soft_word;
 
   soft_buffer u_soft_buffer (
-    .clk     (core_clk),
-    .rst_n   (top_rst_n),
-    .scan_en (scan_en),
-    .wr_en   (soft_wr_en),
-    .wr_bank (soft_wr_bank),
-    .wr_addr (soft_wr_addr),
-    .wr_data (soft_wr_data),
-    .rd_en   (soft_rd_en),
-    .rd_bank (lane_bank),
-    .rd_sram (soft_rd_sram),
-    .rd_addr (soft_rd_addr),
-    .rd_word (soft_word)
+    .clk         (core_clk),
+    .rst_n       (top_rst_n),
+    .scan_en     (scan_en),
+    .test_enable (test_enable),
+    .wr_en       (soft_wr_en),
+    .wr_bank     (soft_wr_bank),
+    .wr_addr     (soft_wr_addr),
+    .wr_data     (soft_wr_data),
+    .rd_en       (soft_rd_en),
+    .rd_bank     (soft_rd_bank),
+    .rd_sram     (soft_rd_sram),
+    .rd_addr     (soft_rd_addr),
+    .rd_word     (soft_word)
   );
 
   // TILE SEQUENCE AND BROADCAST
@@ -177,9 +179,7 @@ module ce_top (
   tile_seq u_tile_seq (
     .clk          (core_clk),
     .rst_n        (top_rst_n),
-    .load_claim   (load_claim),
-    .load_full    (load_full),
-    .load_bank    (load_bank),
+    .load_open    (load_open),
     .phase_last   (phase_last),
     .tile_drained (tile_drained),
     .bank_empty   (bank_empty),
@@ -192,10 +192,11 @@ module ce_top (
     .rst_n         (top_rst_n),
     .start         (start),
     .start_bank    (start_bank),
-    .lane_bank     (lane_bank),
+    .cfg_bank      (cfg_bank),
     .lane_cfg      (lane_cfg),
     .phase_last    (phase_last),
     .soft_rd_en    (soft_rd_en),
+    .soft_rd_bank  (soft_rd_bank),
     .soft_rd_sram  (soft_rd_sram),
     .soft_rd_addr  (soft_rd_addr),
     .soft_word     (soft_word),

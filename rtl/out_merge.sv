@@ -25,7 +25,8 @@ module out_merge (
 
   // CAPTURE AT THE PIN EDGE
   // Bits [127:120] and [103:102] are zero from every partition, so they are not stored. The
-  // partition number takes their place in [103:102] at the output register.
+  // partition number takes their place in [103:102] at the output register. The beat registers
+  // load only with a valid beat, and capture_valid alone marks a new one.
   logic [3:0]        capture_valid;
   logic [3:0]        capture_last;
   logic [3:0][117:0] capture_data;
@@ -38,11 +39,25 @@ module out_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    capture_last <= tap_last;
-    for (int part = 0; part < 4; part++) begin
-      capture_data[part] <= {tap_data[part][119:104], tap_data[part][101:0]};
+  for (genvar part = 0; part < 4; part++) begin : g_capture
+    logic         capture_clk;
+    logic         last;
+    logic [117:0] beat;
+
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (tap_valid[part] | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      last <= tap_last[part];
+      beat <= {tap_data[part][119:104], tap_data[part][101:0]};
     end
+
+    assign capture_last[part] = last;
+    assign capture_data[part] = beat;
   end
 
   assign tile_drained = capture_valid & capture_last;
