@@ -379,6 +379,39 @@ def case_numeric(rng):
     return beats
 
 
+def case_gain_floor(rng):
+    # Least P0 with sigma^2 = 4 and q = 0. The forward gain P_p / D stays near 2^-49 in every step, below the
+    # 2^-42 where the scale shift of the update is held at 63.
+    scene = Scene(snr_db=20.0, rb_base=400)
+    beats = [model.config_beat(replace(scene.config(), sigma2=to_uf16(4.0), q=0, p0=0x0400))]
+    tile, _ = make_tile(rng, scene)
+    beats += arrange(model.tile_beats(tile), NATURAL, mark=True)
+
+    # a = 3, and N of each window in [2^k, 2^(k+1)) for k = 0 to 20, so the conversion of N to xf finds its
+    # leading one at every position. Below 2^20 N comes from variances alone, with zero means, and the
+    # 16-bit variances hold it under 12 x 65535.
+    levels = np.zeros(WINDOWS)
+    variances = np.zeros(WINDOWS)
+    channel = random_channel(rng, 0.3, 1.0)
+    tile = shaped_tile(rng, levels, variances, channel, 1e-3, noisy_prior(rng, channel, 0.05))
+    for number, (layer, rb, symbol) in enumerate(np.ndindex(*WINDOWS)):
+        position = number % 21
+        start = model.SC_PER_TILE * symbol + model.SC_PER_RB * rb
+        if position == 20:
+            for element in range(start, start + model.SC_PER_RB):
+                tile.mean[element][layer] = (int(rng.choice([-128, 127])), int(rng.choice([-128, 127])))
+                tile.variance[element][layer] = 65535
+            continue
+        target = int(rng.integers(1 << position, min(1 << (position + 1), model.SC_PER_RB * 65535 + 1)))
+        share, rest = divmod(target, model.SC_PER_RB)
+        for k in range(model.SC_PER_RB):
+            tile.variance[start + k][layer] = share + (rest if k == 0 else 0)
+    beats.append(model.config_beat(Config(a=3, sigma2=to_uf16(2.0 ** -10), q=to_uf16(2.0 ** -12),
+                                          p0=to_uf16(1.0), rb_base=401)))
+    beats += arrange(model.tile_beats(tile), NATURAL, mark=True)
+    return beats
+
+
 def case_short(rng):
     scene = Scene(snr_db=20.0, rb_base=300)
     beats = [model.config_beat(scene.config())]
@@ -429,6 +462,9 @@ CASE_LIST = [
     ("numeric", case_numeric, 104,
      "seven tiles: a static channel at 40 dB, RBs with all-zero soft symbols (N = 0), sigma^2 = 0, "
      "then full-scale taps and N up to 2^20, sigma^2 = 0 with q = 0, P_f near underflow, and a = 0."),
+    ("gain_floor", case_gain_floor, 106,
+     "two tiles: least P0 with sigma^2 = 4, where the forward gain falls below 2^-42, then a = 3 with N "
+     "from one LSB to 2^20."),
     ("short", case_short, 105,
      "two tiles at 20 dB for the reset runs."),
     ("random", case_random, 112,
@@ -585,7 +621,37 @@ def numeric_census(beats):
     return counts
 
 
-CENSUS = {"numeric": numeric_census}
+def gain_census(beats):
+    """Forward gains below 2^-42, and the leading-one positions of N, over a stream."""
+    counts = {"forward gains below 2^-42": 0}
+    positions = set()
+    for tile, config in stream_tiles(beats):
+        _, _, norm = model.estimate(tile, config)
+        for layer in range(model.LAYERS):
+            for rb in range(model.RB_PER_TILE):
+                p = config.p0
+                a = model.A_ONE
+                q = 0
+                for symbol in range(model.SYMBOLS):
+                    step_norm = norm[layer][rb][symbol]
+                    positions.add(step_norm.bit_length() - 1)
+                    sigma2 = arith.uf_to_xf(arith.uf_floor(config.sigma2))
+                    a2 = arith.xf_mul(arith.fixed_to_xf(a, 16), arith.fixed_to_xf(a, 16))
+                    n = arith.fixed_to_xf(step_norm, 12)
+                    p_f = arith.uf_to_xf(p)
+                    p_pred = arith.xf_add(arith.xf_mul(a2, p_f), arith.uf_to_xf(q))
+                    offset = arith.xf_add(arith.xf_mul(arith.uf_to_xf(q), n), sigma2)
+                    recip = arith.xf_recip(arith.xf_add(arith.xf_mul(arith.xf_mul(a2, n), p_f), offset))
+                    gain = arith.xf_mul(recip, p_pred)
+                    counts["forward gains below 2^-42"] += int(step_norm != 0 and gain[0] != 0 and gain[1] < -42)
+                    _, p, _ = arith.forward_step((0, 0), step_norm, (0, 0), p, a, q, config.sigma2)
+                    a = config.a
+                    q = config.q
+    counts["leading-one positions of N"] = len(positions - {-1})
+    return counts
+
+
+CENSUS = {"numeric": numeric_census, "gain_floor": gain_census}
 
 
 # CASE FILES
@@ -619,7 +685,15 @@ def write_case(name, description, beats):
 
 
 def main():
+    # Named cases only, when names are given, so that the other case files stay as they are.
+    chosen = set(sys.argv[1:])
+    unknown = chosen - {name for name, _, _, _ in CASE_LIST}
+    if unknown:
+        print(f"unknown case: {', '.join(sorted(unknown))}")
+        return 1
     for name, build, seed, description in CASE_LIST:
+        if chosen and name not in chosen:
+            continue
         beats = build(np.random.default_rng(seed))
         stim_count, expect_count = write_case(name, description, beats)
         tiles = expect_count // model.OUT_BEATS

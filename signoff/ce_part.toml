@@ -34,3 +34,8 @@ input_pct = [0.0, 35.0]
 output_pct = [0.0, 35.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2
+
+[[coverage.exclude]]
+module = "state_buffer"
+text = ["head_bank <= tail_valid ? tail_bank", "if (head_valid) begin"]
+reason = "a third tile never waits for the smoother: the top starts a tile only when its state bank is free, so at most two tiles are between the start of their lane phase and their last output beat in a partition, one in the smoother or waiting for it and one in the forward pass"

@@ -38,3 +38,8 @@ load_ff = 4
 [[macro]]
 name = "ce_part"
 lef = "build/flow/results/asap7/ce_part/base/ce_part.lef"
+
+[[coverage.exclude]]
+module = "state_buffer"
+text = ["head_bank <= tail_valid ? tail_bank", "if (head_valid) begin"]
+reason = "a third tile never waits for the smoother: the top starts a tile only when its state bank is free, so at most two tiles are between the start of their lane phase and their last output beat in a partition, one in the smoother or waiting for it and one in the forward pass"

@@ -25,6 +25,8 @@ module axis_source #(
   bit            tile_first [DEPTH];
   bit            marked_first [DEPTH];
   int            tile_of [DEPTH];
+  int            tile_offset [DEPTH];       // place of a beat in its tile, configuration beats left out
+  bit            prior_beat [DEPTH];
 
   string case_name = "";
   int    beat_count = 0;
@@ -50,6 +52,23 @@ module axis_source #(
   int gap_max = 0;
   int gap_left = 0;
   bit hold_for_output = 0;
+
+  // PRIOR RATE
+  // A prior beat takes three write cycles, and a write waits only in a cycle where the broadcast reads the
+  // same prior SRAM, which is at most 2 LANES cycles of each 24-cycle RB window. Prior beats offered in every
+  // cycle must therefore average no more than 3 x 24 / (24 - 2 LANES) cycles a beat, and a run gets one
+  // window of slack. Runs are timed from the fifth beat of their tile on, once it has claimed its load bank.
+  localparam int PRIOR_RUN_MIN    = 8;
+  localparam int PRIOR_RUN_MARGIN = 24;      // one RB window
+
+  bit     check_prior_rate = 0;
+  int     prior_run = 0;
+  bit     prior_run_steady = 0;
+  bit     prior_gap = 0;                   // valid was low since the last beat of the run
+  longint prior_run_first = 0;
+  longint prior_run_last = 0;
+  int     prior_runs_timed = 0;
+  int     prior_worst_permille = 0;        // slowest run, cycles a beat times 1000
 
   function automatic bit file_exists(string path);
     int fd;
@@ -100,6 +119,8 @@ module axis_source #(
       tile_first[i] = 0;
       marked_first[i] = 0;
       tile_of[i] = tile;
+      tile_offset[i] = grid_seen + soft_seen + prior_seen;
+      prior_beat[i] = kind == 2'd2;
       if (kind != 2'd3) begin
         if (!open) begin
           open = 1;
@@ -147,6 +168,30 @@ module axis_source #(
     return running && position >= beat_count;
   endfunction
 
+  function automatic int prior_run_limit(int beats);
+    return (3 * (beats - 1) * 24 + (24 - 2 * ce_pkg::LANES) - 1) / (24 - 2 * ce_pkg::LANES) + PRIOR_RUN_MARGIN;
+  endfunction
+
+  task automatic close_prior_run();
+    int cycles;
+    int permille;
+
+    if (prior_run >= PRIOR_RUN_MIN && prior_run_steady) begin
+      cycles = int'(prior_run_last - prior_run_first);
+      permille = cycles * 1000 / (prior_run - 1);
+      prior_runs_timed++;
+      if (permille > prior_worst_permille) begin
+        prior_worst_permille = permille;
+      end
+      if (cycles > prior_run_limit(prior_run)) begin
+        $display("BENCH ERROR cycle %0d: %0d prior beats offered back to back took %0d cycles, limit %0d",
+                 cycle, prior_run, cycles, prior_run_limit(prior_run));
+        errors++;
+      end
+    end
+    prior_run = 0;
+  endtask
+
   // A held tile is not offered until every output beat of the tiles before it has been taken.
   function automatic bit held(int index);
     return hold_for_output && tile_first[index] && drained_beats < 32'(OUT_BEATS * tile_of[index]);
@@ -177,10 +222,26 @@ module axis_source #(
     end
 
     marked_accepted <= 0;
+    if (!s_axis_tvalid) begin
+      prior_gap = 1;
+    end
     if (s_axis_tvalid && s_axis_tready && running) begin
       if (marked_first[position]) begin
         marked_accepted <= 1;
       end
+      if (check_prior_rate && prior_beat[position] && tile_offset[position] >= 4) begin
+        if (prior_run == 0) begin
+          prior_run_first = cycle;
+          prior_run_steady = 1;
+        end else if (prior_gap) begin
+          prior_run_steady = 0;
+        end
+        prior_run++;
+        prior_run_last = cycle;
+      end else begin
+        close_prior_run();
+      end
+      prior_gap = 0;
       position++;
       accepted++;
     end
@@ -189,6 +250,7 @@ module axis_source #(
     restart = start_request;
     if (start_request) begin
       start_request = 0;
+      prior_run = 0;
       running = 1;
       position = 0;
       accepted = 0;

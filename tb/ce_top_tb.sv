@@ -318,6 +318,11 @@ module ce_top_tb;
   endtask
 
   task automatic check_complete();
+    u_source.close_prior_run();
+    if (u_source.prior_runs_timed > 0) begin
+      $display("BENCH %0d prior runs timed, slowest %0d.%03d cycles a beat", u_source.prior_runs_timed,
+               u_source.prior_worst_permille / 1000, u_source.prior_worst_permille % 1000);
+    end
     if (u_source.accepted != u_source.beat_count || received != 32'(u_sink.expect_count)) begin
       $display("BENCH ERROR case %s: %0d of %0d beats in, %0d of %0d out",
                u_sink.case_name, u_source.accepted, u_source.beat_count, received, u_sink.expect_count);
@@ -347,6 +352,7 @@ module ce_top_tb;
     int  tiles;
     real interval;
 
+    u_source.check_prior_rate = 1;
     run_plain("workload", "eager");
     tiles = u_sink.last_cycles.size();
     if (tiles < 3) begin
@@ -360,6 +366,19 @@ module ce_top_tb;
       $display("BENCH ERROR tile interval %0.1f cycles, limit %0d at %0d lanes", interval, TILE_LIMIT, ce_pkg::LANES);
       errors++;
     end
+  endtask
+
+  task automatic run_backtoback();
+    u_source.check_prior_rate = 1;
+    run_plain("backtoback", "eager");
+  endtask
+
+  // The gain floor case follows the numeric case after a core reset, so its tiles count from 0.
+  task automatic run_numeric();
+    run_plain("numeric", "eager");
+    core_reset("gain_floor");
+    wait_case();
+    check_complete();
   endtask
 
   task automatic run_backpressure();
@@ -613,10 +632,10 @@ module ce_top_tb;
 
     case (test)
       "workload":          run_workload();
-      "backtoback":        run_plain("backtoback", "eager");
+      "backtoback":        run_backtoback();
       "backpressure":      run_backpressure();
       "config_strobe":     run_plain("config_strobe", "random");
-      "numeric":           run_plain("numeric", "eager");
+      "numeric":           run_numeric();
       "core_reset":        run_core_reset();
       "rt_reset":          run_rt_reset();
       "both_resets":       run_both_resets();
