@@ -585,7 +585,9 @@ system testbench, and by the unit tests of the Kalman engine and of the partitio
        power analysis.
    * - ``+test=backtoback``
      - Soft and prior beats back to back every cycle, with the kinds interleaved in several orders within a
-       tile.
+       tile. The first tile ends with its soft beats, so its first soft read comes three cycles after the
+       last soft write, the least that the schedule allows. Prior beats must be taken at the rate that the
+       broadcast's prior reads leave free.
    * - ``+test=backpressure``
      - ``m_axis_tready`` held low and toggled, so that tiles start late against the smoother's reads.
    * - ``+test=config_strobe``

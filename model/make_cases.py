@@ -281,10 +281,11 @@ def case_backtoback(rng):
               config(5.0, 0.8, 0.5, 400)]
     second = config(18.0, 0.93, 0.15, 509)
 
-    # tile 0, marked: all priors, all soft, then grid
+    # tile 0, marked: all priors, all grid, then soft. The idle array starts this tile as soon as its last
+    # soft beat is written, so the bank's first soft read follows that write as closely as the schedule allows.
     beats = [model.config_beat(replaced), model.config_beat(first)]
     tile, _ = make_tile(rng, Scene(a=first.a / 65536))
-    kinds = runs((KIND_PRIOR, 42), (KIND_SOFT, 32), (KIND_GRID, 252))
+    kinds = runs((KIND_PRIOR, 42), (KIND_GRID, 252), (KIND_SOFT, 32))
     tile_beats = arrange(model.tile_beats(tile), kinds, mark=True)
     beats += insert_configs(tile_beats, [(10, model.config_beat(unused[0])), (80, model.config_beat(unused[1]))])
     beats.append(model.config_beat(unused[1]))
@@ -455,7 +456,7 @@ CASE_LIST = [
      "six tiles at 20 dB on a mobile channel after one configuration beat, each tile in the order grid, soft, prior."),
     ("backtoback", case_backtoback, 102,
      "three tiles with long runs of prior and soft beats, interleaved kinds and configuration beats "
-     "between and inside tiles."),
+     "between and inside tiles; the first tile ends with its soft beats."),
     ("config_strobe", case_config_strobe, 103,
      "five tiles with new configurations before tiles 1, 3 and 4, where tile 4 is unmarked and keeps "
      "the configuration of tile 3."),
