@@ -37,6 +37,10 @@ export PIN_SIDES     = core_clk:N:M7 s_axis_*:N:M5+M7 core_rst_n:N:M5+M7 \
 export PART_ORIENTATIONS   = R0 MY MX R180
 export SOFT_SRAM_OFFSET    = 15
 export MACRO_CHANNEL       = 8.0
+
+# The platform's 10 um placement halo would take 20 um of the 80 um spine beside the
+# partitions and close it across the soft SRAMs, so the top keeps 2 um.
+export MACRO_BLOCKAGE_HALO = 2
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
@@ -51,3 +55,6 @@ export PLACE_DENSITY = 0.70
 # Regions are set before the first global placement, so both passes keep to them
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
 export SLOT_REGION_HEIGHT           = 20
+
+# Setup repair after legalization, then the placement report
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
