@@ -9,3 +9,6 @@ place_lanes4,2026-12-24,ce_top,detailed placement,,-183.5,-9327,-0.9,,,,"LANES =
 place_lanes2,2026-12-24,ce_part,detailed placement,60198,31.8,0,-0.9,,,37202,"die 207.2 x 183.6 um, 59.9% utilization, floorplan check clean"
 place_lanes2,2026-12-24,ce_top,detailed placement,34528,-339.0,-45206,-0.9,,,,"die 505.4 x 388.8 um; worst path the parser's prior write selection"
 place_lanes2_parser,2026-12-24,ce_top,detailed placement,,-274.4,-18100,,,,,"per-SRAM prior queues, output-merge pointers, region for the slot synchronizer"
+place_spine_rtl,2026-12-24,ce_top,detailed placement,34420,-82.4,-760,1.6,,,,"registered soft SRAM requests, prior write decisions from registers; spine wall of placement halos left in"
+place_spine_halo,2026-12-24,ce_top,detailed placement,34420,-67.8,-1075,1.6,,,167921,"placement halo of the partitions and soft SRAMs from 10 to 2 um"
+place_spine_repair,2026-12-24,ce_top,detailed placement,34420,66.7,0,2.0,,,167608,"setup repair after legalization; floorplan and placed checks pass"
