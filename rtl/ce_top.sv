@@ -26,8 +26,10 @@ module ce_top (
 
   assign test_enable = scan_en | test_mode;
 
-  // Chains are stitched after placement.
-  assign scan_out = '0;
+  // The top's own chains 32 to 39 are stitched after placement.
+  logic [3:0][7:0] part_scan_out;
+
+  assign scan_out = {8'h00, part_scan_out};
 
   // RESETS
   logic       top_rst_n;
@@ -225,7 +227,6 @@ module ce_top (
   );
 
   // PARTITIONS
-  logic [3:0][7:0]   part_scan_out;
   logic [3:0]        tap_valid;
   logic [3:0][127:0] tap_data;
   logic [3:0]        tap_last;
