@@ -154,6 +154,14 @@ module out_merge (
   always_ff @(posedge clk) begin
     if (load) begin
       m_axis_tdata <= {8'd0, head[turn][117:102], turn, head[turn][101:0]};
+    end
+  end
+
+  // tlast is a control output, so it is known from reset on although tvalid qualifies it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (load) begin
       m_axis_tlast <= head[turn][ENTRY_BITS-1] & (turn == 2'd3);
     end
   end
