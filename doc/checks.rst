@@ -1,0 +1,302 @@
+Project checks
+==============
+
+The sign-off command judges most of the targets of each level. The rest are measured by our own
+scripts, which read the netlists, layouts and reports that the flow and sign-off leave in build/.
+Every script prints what it measured and a verdict line with PASS or FAIL, and exits non-zero on a
+failure. A script that cannot read an input, finds nothing to measure, crashes or runs out of time
+fails as well, so a missing file never reads as a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - check
+     - script
+     - reads
+     - limit
+   * - SLVT share
+     - ``scripts/check_vt_share.tcl``
+     - placed or routed DEF, or a netlist, of each level
+     - 25% of the cells
+   * - partition utilization
+     - ``scripts/check_utilization.tcl``
+     - partition DEF
+     - 62%
+   * - channel widths
+     - ``scripts/check_utilization.tcl``
+     - top DEF and the partition LEF
+     - 12 um
+   * - IR drop of both levels
+     - ``scripts/check_ir_sum.py``
+     - both levels' sign-off reports
+     - 3% a rail
+   * - four-state simulation
+     - ``tools/fourstate.sh``
+     - RTL, or the netlists of both levels
+     - no unknown control output
+   * - clock tree
+     - ``scripts/clock_checks.tcl``
+     - netlists and SPEF, flat at the top
+     - insertion 640 ps, skew 120 ps, slew 45 ps
+   * - flat timing
+     - ``scripts/flat_timing.tcl``
+     - netlists and SPEF of both levels
+     - no negative slack
+   * - scan shift
+     - ``scripts/scan_shift_sim.py``
+     - stitched netlist and chain list
+     - every chain shifts
+
+The timing scripts run in OpenSTA (``sta``) from the project root, because the SDC files source
+their neighbours by relative paths. The utilization script runs in OpenROAD. Settings reach these
+three through the environment, since neither tool passes arguments to a script.
+
+SLVT share
+----------
+
+``tclsh scripts/check_vt_share.tcl FILE ...`` counts the standard cells of each DEF (inside
+COMPONENTS) or netlist by the flavour at the end of the cell name (``_L``, ``_R``, ``_SL``). Tap,
+fill and decap cells carry no logic and are left out, as are SRAMs and partition copies, which are
+not standard cells. Tie cells count. Each file is one level and fails when SLVT is more than 25% of
+its cells, or when no standard cell is found.
+
+Partition utilization
+---------------------
+
+``LAYOUT_DEF=DEF openroad -exit scripts/check_utilization.tcl`` reads the kit LEFs, the SRAM LEFs and
+any LEF in ``LAYOUT_LEFS``, then the DEF. Utilization is the area of standard cells and macros over
+the core area, as the plan defines it (section Size and area). Taps count as standard cells, and
+fill and decap cells are left out. The partition fails above the plan's target of 62%. The figure
+is meant for the final layout. A placed layout still lacks the clock tree and hold cells, so a
+pass there is only an early reading.
+
+Channel widths
+--------------
+
+The same script on the top DEF (``LAYOUT_LEFS`` set to the partition abstract) finds the four
+instances of ``ce_part`` and measures, from their outlines:
+
+- each copy to the nearer die edge, east or west, and to the nearer edge, north or south
+- each pair of copies stacked on one side of the spine (``u_part0`` and ``u_part2``, ``u_part1`` and
+  ``u_part3``)
+
+Every channel must be between 0 and 12 um. The spine between the east and west copies is printed
+and not judged, because it holds the top's logic and is sized by the plan (section Die size). Fewer
+or more than four copies fail.
+
+IR drop of both levels
+----------------------
+
+``scripts/check_ir_sum.py [PARTITION_REPORT TOP_REPORT]`` reads the ``report.json`` that sign-off
+writes for each level (default ``build/signoff/ce_part`` and ``build/signoff/ce_top``). The ir check
+gives one item a supply net, ``drop/VDD`` and ``drop/VSS``, with the worst static drop in percent of
+the supply. The drops of the partition and of the top add, so their sum must be at most 3% on every
+rail. The script fails when a report or its ir check is missing, when an item has no figure, when
+a rail appears at only one level, or when the report's ``ir_drop_pct`` does not equal its worst
+rail. Both levels are analysed at the same corner, so the percentages share one supply.
+
+Four-state simulation after reset
+---------------------------------
+
+``tools/fourstate.sh [rtl [FILE ...] | netlist]`` runs the bench ``tests/fourstate/fourstate_tb.sv``
+on the top in the simulator, in four states. It starts every register and input unknown, drives
+both resets at their minimum lengths from the same edge (24 ``core_clk`` cycles and 4 ``rt_clk``
+cycles, from the interface specification, section Resets), and then judges the outputs in every
+cycle from the release of ``core_rst_n``:
+
+- ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``scan_out`` must never be X or Z
+- ``m_axis_tdata`` must be known whenever ``m_axis_tvalid`` is high
+
+The inputs stay idle for 300 cycles, with ``s_axis_tdata``, ``s_axis_tuser`` and ``scan_in`` held
+at X, since the protocol leaves them free. One slot strobe follows, and then the first tile of the
+case ``tests/cases/short`` (326 beats and the configuration beat ahead of it). The run lasts until
+that tile's last output beat and 50 cycles more. It fails on any unknown sample, and also when the
+tile does not come out within 12,000 cycles, because the outputs would then not have been
+exercised. Assertions are held off while the resets are still unknown, since a ``disable iff`` on
+an unknown reset fires.
+
+With ``rtl``, a file named on the command line replaces the RTL file of the same name. With
+``netlist``, the synthesized netlists of both levels (``TOP_NETLIST``, ``PART_NETLIST``) run with the
+kit's cell models and our SRAM models. Routed netlists can take their place. Their chains are
+stitched, so ``scan_out`` carries the last flop of a chain, and ``FOURSTATE_STITCHED=1`` leaves it
+out of the judgement.
+
+Clock tree
+----------
+
+``CHECK_LEVEL=LEVEL sta -exit scripts/clock_checks.tcl`` measures a routed level with its SPEF, and
+the top flat over its four partitions. Each corner (slow, typical and fast Liberty) and each mode
+(the ``func`` and ``shift`` SDC) is timed in a session of its own, with propagated clocks, on-chip
+variation and the SDC's derates. In each session:
+
+- insertion is the latest clock arrival at any flop or SRAM clock pin on ``core_clk``, counted from
+  the ``core_clk`` port, and must be at most 640 ps
+- skew is the spread of those arrivals over all sinks of the level, the four partitions included at
+  the top, and must be at most 120 ps
+- slew is read at every pin from each clock port down to the sink clock pins (buffers, clock gates,
+  muxes, sink pins and the ports), and must be at most 45 ps
+
+A flop on the falling edge is measured at its falling arrival. The kit's clock gate has a falling
+arc whose condition turns off its default arc, so a gate that ``SE`` holds open would pass no rising
+edge in shift mode and leave its flops without a clock. The script reads the sequential views from
+a run-time copy in ``build/checks/liberty`` without that condition. The plan's inner budgets (60 ps of
+skew inside a partition, 400 ps from the partition pin) are reported by the figures but not judged
+separately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - variable
+     - meaning
+   * - ``CHECK_LEVEL``
+     - ``ce_part`` or ``ce_top``
+   * - ``PART_NETLIST``, ``TOP_NETLIST``
+     - routed netlists, the top's only for ``ce_top``
+   * - ``PART_SPEF``, ``TOP_SPEF``
+     - extracted parasitics; ``{corner}`` in a path is replaced by ``slow``, ``typical`` or ``fast``
+   * - ``CHECK_SDC_DIR``
+     - folder of ``LEVEL.MODE.sdc``, default ``constraints``
+
+A session fails when a SPEF is missing, when no ``core_clk`` sink has an arrival, when a sink has
+none, or when no clock tree pin is found. On a placed layout without a tree the script runs and
+fails, as it must.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` takes the same variables and reads the top flat, with each partition
+copy's SPEF read under its instance path. It reports setup and hold at the slow and fast corners
+in both modes, writes the 20 worst paths of each check to ``build/checks/flat_timing``, and fails on
+any negative slack, on a missing SPEF, or when no path is constrained.
+
+Scan shift
+----------
+
+``scripts/scan_shift_sim.py NETLIST ... --chains FILE --top TOP`` shifts a pattern through every
+chain of a stitched netlist in Icarus Verilog, with the kit's cell models in four states. It writes
+a bench for the netlist's ports, holds ``scan_en`` and ``test_mode`` high, runs every clock named in
+the chain list at the same 100 MHz, and feeds each chain its own pseudo-random sequence. Because
+every flop starts unknown, ``scan_out`` of a chain of length L must stay unknown until rising edge
+L - 1, and from then on must equal the bit shifted in L - 1 edges earlier, inverted when the chain
+has an odd number of inversions. Over the last 16 edges every listed flop must also hold the bit
+shifted in as many edges earlier as its place in the chain, in a fixed sense. So a chain that is
+short, long, broken, swapped with another, or listed in the wrong order fails.
+
+The flow writes the chain list, ``scan_chains.txt``, next to the routed netlist. The list of the
+hand-written netlist in ``tests/cases/scan_shift`` reads:
+
+.. code-block:: text
+
+   chain 0 scan_in[0] scan_out[0] core_clk 3 3
+     u_lane.acc_reg[0]
+     u_lane.acc_reg[1]
+     u_lane.acc_reg[2]
+   chain 1 scan_in[1] scan_out[1] rt_clk 2 3
+     u_slot.level_reg
+     u_slot.edge_reg
+
+A chain line gives the chain index, the scan input and output port bits, the clock port, the number
+of flops and the number of inversions from the scan input to the scan output. The flops follow one
+a line, from the scan input to the scan output, by their instance names in the netlist. A name in a
+partition copy is written with its instance path and a ``/`` (``u_part2/bc_bank_q$_DFF_P_``).
+Escapes before brackets, as DEF writes them, are allowed. Lines starting with ``#`` are comments.
+An SDFH flop inverts, so a chain of flops joined directly has as many inversions as flops, and an
+inverter between two flops adds one (chain 1 above). The top's list holds all 40 chains, those of
+the partitions included.
+
+The cell models have no delays, so the script gives flop and latch outputs 10 ps in its run-time
+copy. Otherwise a flop behind one more zero-delay clock buffer than its neighbour would take the
+neighbour's new value.
+
+Self-test
+---------
+
+``tests/checks/run.sh`` runs every check on its bad input in ``tests/cases`` and expects it to fail
+with the fault named in its output. The hand-written stitched netlist must also pass in its good
+copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - bad input
+     - expected failure
+   * - SLVT share
+     - ``vt_share/slvt_heavy.def``
+     - two of four cells SLVT
+   * - utilization
+     - ``utilization/crowded_part.def``
+     - 90% of one row
+   * - channel widths
+     - ``utilization/wide_channel_top.def``
+     - 14.6 um between stacked copies
+   * - IR drop
+     - ``ir_sum/ce_part.json``, ``ce_top.json``
+     - 0.48% + 2.61% on VDD
+   * - four-state
+     - ``fourstate/reset_tree.sv``
+     - a release counter without reset leaves ``s_axis_tready`` unknown
+   * - clock tree
+     - ``clock_checks/``
+     - a sink behind four more buffers and a loaded leaf net
+   * - flat timing
+     - ``flat_timing/``
+     - a 60 ps clock on four partition copies
+   * - scan shift
+     - ``scan_shift/bad.v`` and ``bad_chains.txt``
+     - the middle flop of three bypassed
+
+Readings so far
+---------------
+
+The partition has been routed once, with one extraction for every corner. The top is placed and
+not routed, so the checks of the top's channels and SLVT share read its placed layout, and the
+flat clock and timing checks and the IR sum cannot run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 32 14
+
+   * - check
+     - input
+     - reading
+     - verdict
+   * - SLVT share, ``ce_part``
+     - routed DEF
+     - 14,436 of 109,388 cells (13.2%)
+     - pass
+   * - SLVT share, ``ce_top``
+     - placed DEF
+     - 6,860 of 82,189 cells (8.4%)
+     - pass
+   * - partition utilization
+     - routed DEF
+     - 63.4% (14,803 um2 of cells, 8,778 um2 of SRAMs, 37,202 um2 of core)
+     - fail
+   * - channel widths
+     - placed top DEF
+     - 10.82 um between stacked copies, 5.38 to 5.40 um to the die edges
+     - pass
+   * - clock tree, ``ce_part``
+     - routed netlist and SPEF
+     - insertion 367.6 ps, skew 53.8 ps, slew 43.6 ps (slow corner)
+     - pass
+   * - scan shift, ``ce_part``
+     - routed netlist, 8 chains of 15,598 flops
+     - every chain and flop in place
+     - pass
+   * - four-state, RTL and netlists
+     - ``tests/cases/short``
+     - ``m_axis_tlast`` unknown from the release to the first output beat, about 3,040 cycles
+     - fail
+   * - clock tree and flat timing, ``ce_top``
+     - top not routed
+     -
+     - not run
+   * - IR drop of both levels
+     - no report with the ir check yet
+     -
+     - fail

@@ -1,0 +1,140 @@
+# SESSIONS
+# Each corner and mode is timed in a session of its own, as sign-off does, so no view of one
+# corner leaks into another. The calling script sets check_script and check_corners.
+if { ![info exists ::env(CHECK_CORNER)] } {
+  set sessions 0
+  set failed 0
+  foreach corner $check_corners {
+    foreach mode {func shift} {
+      set ::env(CHECK_CORNER) $corner
+      set ::env(CHECK_MODE) $mode
+      incr sessions
+      if { [catch { exec timeout 3600 [info nameofexecutable] -no_splash -threads 4 -exit $check_script >@ stdout 2>@ stderr }] } {
+        incr failed
+      }
+    }
+  }
+  set name [file rootname [file tail $check_script]]
+  if { $failed > 0 } {
+    puts "[string toupper $name] FAIL: $failed of $sessions corner and mode sessions failed"
+    exit 1
+  }
+  puts "[string toupper $name] PASS: $sessions corner and mode sessions"
+  exit 0
+}
+
+proc check_fail { message } {
+  global check_faults
+  puts "FAIL: $message"
+  incr check_faults
+}
+set check_faults 0
+
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set level [expr { [info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "" }]
+if { $level ni {ce_part ce_top} } {
+  puts "FAIL: CHECK_LEVEL must be ce_part or ce_top"
+  exit 1
+}
+
+# LIBRARIES
+# The dates are those of the views that the flow reads. The SRAMs have one typical view.
+set suffix [dict get {slow SS typical TT fast FF} $corner]
+set kit_libs [file join [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }] platforms asap7 lib NLDM]
+suppress_msg 1212
+
+# The kit's clock gate has a falling arc whose condition turns off its default arc, so a gate that
+# SE holds open passes no rising edge and its flops get no clock in shift. The SEQ views are read
+# from a run-time copy without that condition.
+set liberty_copies [file join [expr { [info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks" }] liberty]
+file mkdir $liberty_copies
+foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+  foreach flavour {LVT RVT SLVT} {
+    set lib [glob $kit_libs/asap7sc7p5t_${family}_${flavour}_${suffix}_nldm_${date}.lib*]
+    if { $family == "SEQ" } {
+      set stream [open $lib]
+      set text [read $stream]
+      close $stream
+      regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+      set copy [file join $liberty_copies [file tail $lib]]
+      set stream [open $copy.[pid] w]
+      puts -nonewline $stream $text
+      close $stream
+      file rename -force $copy.[pid] $copy
+      set lib $copy
+    }
+    read_liberty $lib
+  }
+}
+read_liberty $kit_libs/fakeram_256x64.lib
+read_liberty $kit_libs/fakeram7_256x32.lib
+
+# NETLISTS
+# The top is linked flat, with each partition copy read from the partition's own netlist.
+set netlists [expr { $level == "ce_top" ? {PART_NETLIST TOP_NETLIST} : {PART_NETLIST} }]
+foreach name $netlists {
+  set netlist [expr { [info exists ::env($name)] ? $::env($name) : "" }]
+  if { ![file readable $netlist] } {
+    puts "FAIL: $level $corner $mode: no netlist in $name"
+    exit 1
+  }
+  read_verilog $netlist
+}
+link_design $level
+
+# PARASITICS
+# A SPEF path may hold {corner}, for one extraction a corner.
+proc spef_of { name } {
+  global corner
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    return ""
+  }
+  return [string map [list "{corner}" $corner] $::env($name)]
+}
+set part_spef [spef_of PART_SPEF]
+set top_spef [spef_of TOP_SPEF]
+set spef_reads {}
+if { $level == "ce_top" } {
+  lappend spef_reads [list $top_spef ""]
+  foreach part [get_cells u_part*] {
+    lappend spef_reads [list $part_spef [get_full_name $part]]
+  }
+} else {
+  lappend spef_reads [list $part_spef ""]
+}
+
+# A flat layout whose names hold '/' is extracted with another divider, which the reader must know.
+proc spef_divider { spef } {
+  set divider /
+  set stream [open $spef]
+  while { [gets $stream line] >= 0 && ![string match {\*D_NET*} $line] } {
+    if { [regexp {^\*DIVIDER\s+(\S)} $line -> divider] } {
+      break
+    }
+  }
+  close $stream
+  return $divider
+}
+foreach entry $spef_reads {
+  lassign $entry spef path
+  if { $spef == "" || ![file readable $spef] } {
+    check_fail "$level $corner $mode: no SPEF for [expr { $path == "" ? $level : $path }], so wires are not counted"
+    continue
+  }
+  sta::set_path_divider [spef_divider $spef]
+  if { $path == "" } {
+    read_spef $spef
+  } else {
+    read_spef -path $path $spef
+  }
+  sta::set_path_divider /
+}
+
+# CONSTRAINTS
+# The SDC sources its neighbours by paths from the project root, and counts on a built tree.
+set sdc_dir [expr { [info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints" }]
+set ::clock_tree_built 1
+read_sdc $sdc_dir/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation

@@ -1,0 +1,30 @@
+module scan_tiny (core_clk, rt_clk, scan_en, test_mode, scan_in, scan_out, data_in, data_out);
+  input core_clk;
+  input rt_clk;
+  input scan_en;
+  input test_mode;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  input data_in;
+  output data_out;
+  wire gated_clk;
+  wire test_enable;
+  wire \u_lane.acc_reg[0]_q ;
+  wire \u_lane.acc_reg[1]_q ;
+  wire \u_lane.acc_reg[2]_q ;
+  wire \u_slot.level_reg_q ;
+  wire \u_slot.edge_reg_q ;
+  wire chain1_inverted;
+
+  OR2x2_ASAP7_75t_R u_test_or (.A(scan_en), .B(test_mode), .Y(test_enable));
+  ICGx1_ASAP7_75t_L u_gate (.CLK(core_clk), .ENA(1'b0), .SE(test_enable), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_L \u_lane.acc_reg[0] (.CLK(gated_clk), .D(data_in), .SE(scan_en), .SI(scan_in[0]), .QN(\u_lane.acc_reg[0]_q ));
+  SDFHx1_ASAP7_75t_R \u_lane.acc_reg[1] (.CLK(gated_clk), .D(\u_lane.acc_reg[0]_q ), .SE(scan_en), .SI(\u_lane.acc_reg[0]_q ), .QN(\u_lane.acc_reg[1]_q ));
+  SDFHx2_ASAP7_75t_SL \u_lane.acc_reg[2] (.CLK(core_clk), .D(\u_lane.acc_reg[1]_q ), .SE(scan_en), .SI(\u_lane.acc_reg[1]_q ), .QN(\u_lane.acc_reg[2]_q ));
+  BUFx2_ASAP7_75t_L u_out0 (.A(\u_lane.acc_reg[2]_q ), .Y(scan_out[0]));
+  SDFHx1_ASAP7_75t_L \u_slot.level_reg (.CLK(rt_clk), .D(data_in), .SE(scan_en), .SI(scan_in[1]), .QN(\u_slot.level_reg_q ));
+  INVx1_ASAP7_75t_L u_invert (.A(\u_slot.level_reg_q ), .Y(chain1_inverted));
+  SDFHx1_ASAP7_75t_L \u_slot.edge_reg (.CLK(rt_clk), .D(\u_slot.level_reg_q ), .SE(scan_en), .SI(chain1_inverted), .QN(\u_slot.edge_reg_q ));
+  assign scan_out[1] = \u_slot.edge_reg_q ;
+  assign data_out = \u_slot.edge_reg_q ;
+endmodule
