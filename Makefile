@@ -38,7 +38,49 @@ early:
 	signoff run signoff/ce_part.toml --early $(PART_RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/ce_part.early
 	signoff run signoff/ce_top.toml --early $(TOP_RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/ce_top.early
 
-test: model-test unit-test lock-design-bench
+# PROJECT CHECKS
+# The targets that sign-off does not measure (doc/checks.rst). Each script fails on its own
+# bad input in check-selftest.
+CHECK_STA   = sta -no_splash -threads 4 -exit
+CHECK_ORD   = openroad -exit -no_splash -threads 4
+PART_ROUTED = PART_NETLIST=$(PART_RESULTS)/6_final.v PART_SPEF=$(PART_RESULTS)/6_final.spef
+TOP_ROUTED  = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+
+.PHONY: checks check-selftest check-vt check-utilization check-ir check-fourstate check-fourstate-rtl check-clocks check-flat check-scan
+
+check-selftest:
+	tests/checks/run.sh
+
+check-vt:
+	tclsh scripts/check_vt_share.tcl $(PART_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+
+check-utilization:
+	LAYOUT_DEF=$(PART_RESULTS)/6_final.def $(CHECK_ORD) scripts/check_utilization.tcl
+	LAYOUT_DEF=$(TOP_RESULTS)/6_final.def LAYOUT_LEFS=$(PART_RESULTS)/ce_part.lef $(CHECK_ORD) scripts/check_utilization.tcl
+
+check-ir:
+	scripts/check_ir_sum.py $(SIGNOFF_OUT)/ce_part/report.json $(SIGNOFF_OUT)/ce_top/report.json
+
+check-fourstate-rtl:
+	tools/fourstate.sh rtl
+
+check-fourstate: check-fourstate-rtl
+	TOP_NETLIST=$(TOP_RESULTS)/6_final.v PART_NETLIST=$(PART_RESULTS)/6_final.v FOURSTATE_STITCHED=1 tools/fourstate.sh netlist
+
+check-clocks:
+	CHECK_LEVEL=ce_part $(PART_ROUTED) $(CHECK_STA) scripts/clock_checks.tcl
+	CHECK_LEVEL=ce_top $(PART_ROUTED) $(TOP_ROUTED) $(CHECK_STA) scripts/clock_checks.tcl
+
+check-flat:
+	CHECK_LEVEL=ce_top $(PART_ROUTED) $(TOP_ROUTED) $(CHECK_STA) scripts/flat_timing.tcl
+
+check-scan:
+	scripts/scan_shift_sim.py $(PART_RESULTS)/6_final.v --chains $(PART_RESULTS)/scan_chains.txt --top ce_part --build build/checks/scan_shift/ce_part
+	scripts/scan_shift_sim.py $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v --chains $(TOP_RESULTS)/scan_chains.txt --top ce_top --build build/checks/scan_shift/ce_top
+
+checks: check-vt check-utilization check-ir check-fourstate check-clocks check-flat check-scan
+
+test: model-test unit-test lock-design-bench check-selftest check-fourstate-rtl
 
 layout: grade synth part-place part-views top-place flow-check placed-check
 
