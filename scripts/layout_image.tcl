@@ -1,16 +1,4 @@
-set platform /opt/orfs/flow/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-if { [info exists ::env(LAYOUT_LEFS)] } {
-  foreach lef $::env(LAYOUT_LEFS) {
-    read_lef $lef
-  }
-}
-read_def $::env(LAYOUT_DEF)
+source flow/scripts/read_layout.tcl
 
 set width 1200
 if { [info exists ::env(LAYOUT_WIDTH)] } {

@@ -42,3 +42,36 @@ export MAX_ROUTING_LAYER = $(word 2,$(GRADE_PART_ROUTING_LAYERS))
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
+
+# Repair keeps 5% of the 60 ps slew limit in hand. Without it a few nets met the limit on
+# estimated wires and missed it by a fraction of a ps once extracted.
+export SLEW_MARGIN   = 5
+
+# SCAN
+# Chains are stitched by location once the cells have places, and each runs out from the
+# east edge and back in a band of its own
+export SCAN_CHAINS           = 8
+export SCAN_COLUMN_WIDTH     = 5
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# CLOCK TREE
+# The tree builder takes RVT buffers unless told, which cost 150 ps of insertion. Timing
+# repair follows in the hook, once the SDC has been read again with the tree in place.
+export CLOCK_PORT             = core_clk
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_BUFFERS          = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS               = -max_skew 40 -buf_list {$(CLOCK_BUFFERS)}
+# Hold is met with 8 ps in hand, since flat timing across the hierarchy reads it a few ps worse
+export HOLD_SLACK_MARGIN      = 8
+
+# GLOBAL ROUTE
+export CLOCK_TRUNK_LAYERS   = $(GRADE_PART_TRUNK_LAYERS)
+export CLOCK_LEAF_LAYERS    = $(GRADE_LEAF_LAYERS)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_routing.tcl
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
