@@ -19,7 +19,8 @@ TOP_RESULTS  = $(FLOW_WORK)/results/asap7/ce_top/base
 # Without -o on the copied netlist, every call would start again from synthesis.
 KEEP_SYNTH = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
 
-.PHONY: part-place part-views top-place flow-check flow-images
+.PHONY: part-place part-cts part-grt part-route part-scan part-views part-views-final top-place
+.PHONY: flow-check flow-images part-route-image clock-layers
 
 # openroad cannot read laypnr's databases, so placed layouts also go out as DEF
 part-place:
@@ -27,15 +28,46 @@ part-place:
 	$(ORFS) $(PART) $(call KEEP_SYNTH,$(PART_RESULTS)) place
 	$(ORFS) $(PART) 2_floorplan.odb.def 3_3_place_gp.odb.def 3_place.odb.def
 
+# Each stage after placement starts from the database that the stage before it saved.
+# part-cts always builds the tree again, and part-route redoes what is older than the tree.
+KEEP_PLACED = $(call KEEP_SYNTH,$(PART_RESULTS)) -o $(PART_RESULTS)/3_place.odb -o $(PART_RESULTS)/3_place.sdc
+
+part-cts:
+	$(ORFS) $(PART) $(KEEP_PLACED) do-cts
+
+part-grt:
+	$(ORFS) $(PART) $(KEEP_PLACED) grt
+
+# The signoff configuration reads the layout from the hand-off folder
+PART_HANDOFF = $(FLOW_WORK)/ce_part
+
+part-route:
+	$(ORFS) $(PART) $(KEEP_PLACED) finish
+	mkdir -p $(PART_HANDOFF)
+	cp $(PART_RESULTS)/6_final.def $(PART_HANDOFF)/final.def
+	cp $(PART_RESULTS)/6_final.gds $(PART_HANDOFF)/final.gds
+	cp $(PART_RESULTS)/6_final.v $(PART_HANDOFF)/final.v
+
+# The chains as routed, for the scan shift simulation
+part-scan:
+	$(ORFS) $(PART) SCAN_SOURCE=6_final RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/scan_chains.tcl RUN_LOG_NAME_STEM=scan_chains run
+	grep -q "SCAN PASS" $(FLOW_WORK)/logs/asap7/ce_part/base/scan_chains.log
+
 # One session a corner, so each view carries its own corner's delays. The top starts
 # from the placed partition until the partition is routed.
 VIEW_SOURCE ?= 3_place
-VIEWS = $(ORFS) $(PART) VIEW_SOURCE=$(VIEW_SOURCE) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl
+VIEWS = $(ORFS) $(PART) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl
+define part_views
+	$(VIEWS) VIEW_SOURCE=$(1) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
+	$(VIEWS) VIEW_SOURCE=$(1) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
+	$(VIEWS) VIEW_SOURCE=$(1) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+endef
 
 part-views:
-	$(VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
-	$(VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
-	$(VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+	$(call part_views,$(VIEW_SOURCE))
+
+part-views-final:
+	$(call part_views,6_final)
 
 top-place:
 	$(ORFS) $(TOP) synth
@@ -52,6 +84,19 @@ flow-images:
 	LAYOUT_DEF=$(PART_RESULTS)/3_place.odb.def LAYOUT_IMAGE=$(FLOW_WORK)/ce_part_place.png $(IMAGE)
 	LAYOUT_DEF=$(TOP_RESULTS)/3_place.odb.def LAYOUT_IMAGE=$(FLOW_WORK)/ce_top_place.png \
 	  LAYOUT_LEFS=$(PART_RESULTS)/ce_part.lef $(IMAGE)
+
+part-route-image:
+	LAYOUT_DEF=$(PART_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_WORK)/ce_part_route.png $(IMAGE)
+
+# Clock wire by layer on the routed partition, which must keep its trunk on the trunk layers,
+# and on a case whose trunk lies on M3, which must fail
+CLOCK_LAYERS = FLOW_HOME=$(FLOW_HOME) CLOCK_PIN_REACH=0.5 openroad -exit -no_splash scripts/clock_layers.tcl
+
+clock-layers:
+	LAYOUT_DEF=$(PART_RESULTS)/6_final.def $(CLOCK_LAYERS) > $(FLOW_WORK)/clock_layers_part.log
+	grep -v "^\[INFO ODB" $(FLOW_WORK)/clock_layers_part.log
+	! LAYOUT_DEF=tests/cases/clock_layers/trunk_on_m3.def $(CLOCK_LAYERS) > $(FLOW_WORK)/clock_layers_case.log
+	grep "CLOCK LAYERS FAIL" $(FLOW_WORK)/clock_layers_case.log
 
 # Legal placement, supplies and placed slack against signoff/pending. The flow's run target
 # pipes through tee, so the verdict is read from the log.
