@@ -9,12 +9,13 @@ export ADDITIONAL_LIBS     += $(SRAM_LIBS)
 
 # FLOORPLAN
 # The utilization target counts cells and macros over the core at the final layout.
-# Placement alone added 25% to the scan netlist's cell area, mostly buffers for the 60 ps
-# slew limit, and the clock tree and hold cells come on top of that.
+# Repair adds about half again to the scan netlist's cell area by the routed layout,
+# mostly buffers for the 60 ps slew limit, then the clock tree and hold cells, and it
+# adds more as the core grows. A growth of 50% gave 61.2% at run route_part_d.
 # The shape is the first estimate's 175 by 155 um, and LANE_BAND is the least height
 # between the two SRAM rows.
 export CORE_UTIL_TARGET  = 62
-export AREA_GROWTH       = 0.35
+export AREA_GROWTH       = 0.50
 export CORE_ASPECT       = 1.13
 export CORE_MARGIN       = 1.08
 export LANE_BAND         = 40
