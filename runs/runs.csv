@@ -12,3 +12,7 @@ place_lanes2_parser,2026-12-24,ce_top,detailed placement,,-274.4,-18100,,,,,"per
 place_spine_rtl,2026-12-24,ce_top,detailed placement,34420,-82.4,-760,1.6,,,,"registered soft SRAM requests, prior write decisions from registers; spine wall of placement halos left in"
 place_spine_halo,2026-12-24,ce_top,detailed placement,34420,-67.8,-1075,1.6,,,167921,"placement halo of the partitions and soft SRAMs from 10 to 2 um"
 place_spine_repair,2026-12-24,ce_top,detailed placement,34420,66.7,0,2.0,,,167608,"setup repair after legalization; floorplan and placed checks pass"
+route_part_a,2026-12-24,ce_part,GDS,109388,13.8,0,7.4,0,0,37202,"scan chains, clock tree, routing and views; sign-off slack subset +21.0 ps setup, +7.1 ps hold; utilization 63.4%"
+route_part_b,2026-12-24,ce_part,GDS,,28.2,0,7.8,0,0,38667,"core sized for 43% growth; utilization 63.2%"
+route_part_c,2026-12-24,ce_part,GDS,,25.9,0,7.2,0,0,40719,"core sized for 55% growth; utilization 59.3%"
+route_part_d,2026-12-24,ce_part,GDS,114770,30.1,0,7.3,0,0,39830,"core sized for 50% growth, chosen; utilization 61.2%; insertion 353 to 387 ps and skew 27 ps at SS"
