@@ -66,7 +66,7 @@ allowed 35%. Cell area grows with the core, so the allowance was found in three 
      - 7.3
 
 Slack is the flow's final report with the extracted parasitics at SS (setup) and FF (hold).
-The core of route_part_a is derived from its reported utilization. route_part_d is kept. Its
+route_part_d is kept. Its
 final report reads::
 
     clock slow: 15612 sinks, insertion 353.3 to 387.4 ps, mean 370.5, skew 27.2 ps
