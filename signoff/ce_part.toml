@@ -39,3 +39,7 @@ load_ff = 2
 module = "state_buffer"
 text = ["head_bank <= tail_valid ? tail_bank", "if (head_valid) begin"]
 reason = "a third tile never waits for the smoother: the top starts a tile only when its state bank is free, so at most two tiles are between the start of their lane phase and their last output beat in a partition, one in the smoother or waiting for it and one in the forward pass"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_256x32 = 2.0
