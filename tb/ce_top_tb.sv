@@ -106,6 +106,33 @@ module ce_top_tb;
     .rt_slot         (rt_slot)
   );
 
+  // DESIGN ASSERTIONS AFTER THE FIRST RESETS
+  // The design's assertions judge state that only a reset defines, and netlist runs start
+  // from random state, so they are enabled once both resets have been held for their
+  // minimum length and released.
+  bit core_reset_seen = 0;
+  bit rt_reset_seen   = 0;
+  bit assertions_on   = 0;
+  int rt_low_run      = 0;
+
+  initial begin
+    $assertoff(0, dut);
+  end
+
+  always @(posedge rt_clk) begin
+    rt_low_run = rt_rst_n ? 0 : rt_low_run + 1;
+    if (rt_low_run >= RT_RESET_CYCLES) begin
+      rt_reset_seen = 1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!assertions_on && core_reset_seen && rt_reset_seen && core_rst_n && rt_rst_n) begin
+      assertions_on = 1;
+      $asserton(0, dut);
+    end
+  end
+
   // RESET WINDOW CHECKS
   int     errors = 0;
   int     core_low_run = 0;
@@ -123,6 +150,9 @@ module ce_top_tb;
     if (!core_rst_n) begin
       core_low_run++;
       core_since_release = 0;
+      if (core_low_run >= CORE_RESET_CYCLES) begin
+        core_reset_seen = 1;
+      end
       if (core_low_run == 1) begin
         core_low_first = cycle;
       end
