@@ -57,7 +57,7 @@ Findings on the plan
        serves 24 taps in two 16-slot rounds, and the limit is 2117 cycles.
      - ``+test=workload`` over three or more consecutive tiles against the model. At ``LANES`` = 2 the
        synthesis (run record First synthesis and the choice of LANES) and the bench, with ``tile_cycles``
-       2020 and every run passing. ``LANES`` = 4 still builds and passes the bench (``tile_cycles`` 1016).
+       2010 and every run passing. ``LANES`` = 4 still builds and passes the bench (``tile_cycles`` 1016).
    * - DR5
      - medium
      - A strobe activates a new AR coefficient during the lane phase of tile k. The smoother of tile k then
@@ -205,13 +205,13 @@ plan was worked through again for the cases that this changes, and two faults co
      - covered by
    * - DR15
      - high
-     - The workload run at ``LANES`` = 2 gives ``tile_cycles`` 2020. The top's locked goal
+     - The workload run at ``LANES`` = 2 gives ``tile_cycles`` 2010. The top's locked goal
        ``bench_tile_cycles`` is at most 1058, which is the four-lane figure, and four lanes give a partition
        of 128,848 cells that sign-off cannot hold. No legal ``LANES`` meets both.
      - No change to the lock. The goal stands open in the sign-off pending list with its figure and this
        reason. The requirements let throughput scale with lanes, and the limit at two lanes is 2117 cycles,
        5% over the 2016-cycle lane phase.
-     - ``+test=workload``, and the sign-off bench run (15 of 15 items passed, ``bench_tile_cycles`` = 2020)
+     - ``+test=workload``, and the sign-off bench run (15 of 15 items passed, ``bench_tile_cycles`` = 2010)
    * - DR16
      - medium
      - The die was derived from 62,000 cells a partition at 0.13 um^2 each. At ``LANES`` = 2 a partition

@@ -12,11 +12,11 @@ Throughput
 
 The block is built with two estimation lanes a partition (``LANES`` = 2, chosen in the plan, section Sizing
 parameter LANES). With input offered in every cycle and ``m_axis_tready`` high, a tile of 3 RB by 14 symbols
-comes out every 2020 cycles, which is 1.83 us at 1105.92 MHz. The limit in the interface specification is
+comes out every 2010 cycles, which is 1.82 us at 1105.92 MHz. The limit in the interface specification is
 2117 cycles.
 
 - A 100 MHz carrier at 30 kHz spacing is 273 RB, or 91 tiles, so one pass over the carrier takes
-  91 x 2020 = 183,820 cycles (166 us), a third of a 0.5 ms slot.
+  91 x 2010 = 182,910 cycles (165 us), a third of a 0.5 ms slot.
 - The input stream is busy for 634 cycles of a tile and the output stream for 672, about a third each, so
   neither stream limits the rate.
 - Back-pressure on ``m_axis_tready`` delays the start of later tiles and never stalls a tile in flight.

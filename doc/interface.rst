@@ -467,7 +467,7 @@ beat at least 3, and the first beat of a tile one cycle more while its bank is c
 that the beat needs is in use, while a marked tile waits for its slot event, and while any level of the reset
 tree is asserted. The lane phase never stalls inside a tile. Output
 back-pressure only delays the start of later tiles. With input offered in every cycle and ``m_axis_tready``
-high, tiles come out about every 2020 cycles at ``LANES`` = 2 (1016 at ``LANES`` = 4). The throughput limit is
+high, tiles come out about every 2010 cycles at ``LANES`` = 2 (1016 at ``LANES`` = 4). The throughput limit is
 5% over the lane phase: 2117 cycles at ``LANES`` = 2 and 1058 at ``LANES`` = 4.
 
 Resets

@@ -46,14 +46,14 @@ Throughput
 ~~~~~~~~~~
 
 The lane phase never stalls inside a tile, so flow control works on whole tiles and output back-pressure
-only delays the next tile start. With input offered every cycle and ``m_axis_tready`` high, a tile leaves
-every 2020 cycles at ``LANES`` = 2 (4 prior reads and 2016 lane cycles). The input link is then busy for 634
+only delays the next tile start. With input offered every cycle and ``m_axis_tready`` high, the lane phase
+of 2016 cycles at ``LANES`` = 2 sets the tile interval. The input link is then busy for 634
 of those cycles and the output link for 672, about a third each.
 
 The throughput figure is the mean tile interval at the output in the workload run, printed as
 ``FIGURE tile_cycles N``. The limit is 5% over the lane phase, which is 2117 cycles at ``LANES`` = 2. The
-workload run gives 2020, and the sign-off bench run reports ``bench_tile_cycles`` = 2020 with all 15 items
-passed.
+workload run gives a mean of 2010 over its six tiles, measured between the tiles' last output beats, and the
+sign-off bench run reports ``bench_tile_cycles`` = 2010.
 
 The top's locked limits hold the goal ``bench_tile_cycles`` at most 1058, which is the figure for four lanes
 (5% over 1008). It cannot be met at ``LANES`` = 2 and stands open in the sign-off pending list with that
