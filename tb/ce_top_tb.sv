@@ -360,11 +360,14 @@ module ce_top_tb;
     end
   endtask
 
-  // The opening reset is longer than the minimum, with both clocks running.
+  // The opening reset is longer than the minimum, with both clocks running. From a random
+  // power-up state the block can show tready until the reset reaches it, so the case starts
+  // only once the block is surely held.
   task automatic opening_reset(string name);
+    repeat (RESET_SEEN) @(posedge core_clk);
     switch_case(name);
     watch_first_ready = 1;
-    repeat (40) @(posedge core_clk);
+    repeat (40 - RESET_SEEN) @(posedge core_clk);
     armed = 1;
     core_rst_n <= 1;
     rt_rst_n <= 1;
