@@ -52,9 +52,57 @@ export MAX_ROUTING_LAYER = $(word 2,$(GRADE_TOP_ROUTING_LAYERS))
 # PLACEMENT
 export PLACE_DENSITY = 0.70
 
+# Repair keeps 5% of the 60 ps slew limit in hand for what extraction adds, as in the partition
+export SLEW_MARGIN   = 5
+
 # Regions are set before the first global placement, so both passes keep to them
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
 export SLOT_REGION_HEIGHT           = 20
 
 # Setup repair after legalization, then the placement report
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+
+# SCAN
+# The top stitches chains 32 to 39 by location once the cells have places: seven on
+# core_clk and the last for the rt_clk flops. The partitions' chains pass through the
+# copies, as their own run listed them.
+export SCAN_FIRST_CHAIN      = 32
+export SCAN_CLOCK_CHAINS     = core_clk:7 rt_clk:1
+export SCAN_COLUMN_WIDTH     = 5
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
+export SCAN_OUTPUT_BESIDE_CHAIN = 1
+export SCAN_PART_CHAINS      = $(PART_VIEWS)/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# CLOCK TREE
+# The partitions' views carry their own insertion (max_clock_tree_path), which the tree
+# builder balances the top's registers and SRAMs against. Timing repair follows in the hook,
+# once the SDC has been read again with the tree in place.
+export CLOCK_PORT             = core_clk rt_clk
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_BUFFERS          = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS               = -max_skew 40 -clone_clock_gates -buf_list {$(CLOCK_BUFFERS)}
+export HOLD_SLACK_MARGIN      = 8
+export CTS_FIRM_TREE          = 1
+export SCAN_REORDER           = 1
+
+# The repair's buffer removal leaves paths over 1 ns short at this level when timed in full,
+# and the whole repair is then taken back, so it only sizes and adds buffers. Behind the tree
+# it moves no cells either, since moving registers along late paths took some of them over
+# 100 um from their clock leaf (the named moves imply that).
+export SKIP_BUFFER_REMOVAL    = 1
+export SETUP_MOVE_SEQUENCE    = size,buffer,swap,vt_swap,remap
+
+# GLOBAL ROUTE
+export ROUTING_ADJUSTMENT   = 0.10
+export CLOCK_TRUNK_LAYERS   = $(GRADE_TOP_TRUNK_LAYERS)
+export CLOCK_LEAF_LAYERS    = $(GRADE_LEAF_LAYERS)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_routing.tcl
+
+# FINAL REPORT
+# The partition's GDS is merged in place of its abstract
+export ADDITIONAL_GDS        = $(PART_VIEWS)/6_final.gds
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -1,9 +1,11 @@
 # SETUP REPAIR AFTER LEGALIZATION
 # Global placement leaves chains of single-load rebuffers on the long spine wires, which
-# cost up to 140 ps on a path. Setup repair on the legal placement takes them out and
-# resizes, and the detailed placer then legalizes the changed cells.
+# cost up to 140 ps on a path. Setup repair on the legal placement resizes and rebuffers
+# them, and the detailed placer then legalizes the changed cells. The repair takes out no
+# buffers: with the routed partition's views its removal step left paths over 1 ns short
+# when timed in full, and the whole repair was taken back.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 detailed_placement
 utl::info FLW 745 "Placement violations after repair [check_placement -verbose]."
 

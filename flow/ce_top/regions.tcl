@@ -43,9 +43,9 @@ set spine_x [list [$west_part xMax] [$east_part xMin]]
 set centre_y [expr { double([$die yMin] + [$die yMax]) / 2 / $dbu }]
 
 # SLOT CROSSING
-# The rt_clk flop and the synchronizer stand together in a band across the spine at the centre
-# channel. The long wire from the west pins then lies in rt_clk, ahead of the flop, and the
-# crossing into core_clk stays inside the spine.
+# The rt_clk flops and both synchronizers stand together in a band across the spine at the
+# centre channel. The long wires from the west pins then lie ahead of the first stages, and
+# the crossing into core_clk stays inside the spine.
 set reach [expr { $::env(SLOT_REGION_HEIGHT) / 2.0 }]
 confine $block slot_crossing {*}$spine_x [expr { $centre_y - $reach }] [expr { $centre_y + $reach }] \
-  [members $block {{^u_slot_sync\.slot_level} {^u_slot_sync\.u_slot\.}}]
+  [members $block {{^u_slot_sync\.slot_level} {^u_slot_sync\.u_slot\.} {^u_slot_sync\.u_rt_reset\.}}]

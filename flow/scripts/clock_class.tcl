@@ -1,9 +1,10 @@
 # A clock net is a leaf if it reaches a cell that drives no clock net, which is a register
 # or an SRAM. The others, from the clock port down to the last buffer level and into the
-# clock gates, form the trunk.
+# clock gates, form the trunk. A partition's clock pin leads into its own tree, so the
+# top's nets into the partitions are trunk.
 proc clock_net_class { net } {
   foreach pin [$net getITerms] {
-    if { [$pin getIoType] != "INPUT" } {
+    if { [$pin getIoType] != "INPUT" || [[[$pin getInst] getMaster] getName] == "ce_part" } {
       continue
     }
     set drives_clock 0
@@ -17,4 +18,16 @@ proc clock_net_class { net } {
     }
   }
   return trunk
+}
+
+# The clock port behind a clock pin, back through the clock tree and the clock gates
+proc clock_port { pin } {
+  set net [$pin getNet]
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver [lindex [lmap item [$net getITerms] { expr { [$item isOutputSignal] ? $item : [continue] } }] 0]
+    set cell [$driver getInst]
+    set input [$cell findITerm [expr { [$cell findITerm CLK] != "NULL" ? "CLK" : "A" }]]
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
 }

@@ -1,55 +1,49 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_SCRIPTS)/clock_class.tcl
+source $::env(FLOW_SCRIPTS)/scan_trace.tcl
 set source_stage $::env(SCAN_SOURCE)
 read_db $::env(RESULTS_DIR)/$source_stage.odb
 set block [ord::get_db_block]
 
-# Scan inputs and scan outputs reached from a net through buffers and inverters, with the
-# inversions on the way
-proc scan_targets { net inversions } {
-  set found {}
-  foreach port [$net getBTerms] {
-    if { [string match {scan_out\[*\]} [$port getName]] } {
-      lappend found [list port [$port getName] $inversions]
+# PARTITION CHAINS
+# A partition's chains as its own run listed them, by chain index
+set part_clock [dict create]
+set part_inversions [dict create]
+set part_flops [dict create]
+if { [info exists ::env(SCAN_PART_CHAINS)] } {
+  set stream [open $::env(SCAN_PART_CHAINS)]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^chain (\d+) \S+ \S+ (\S+) \d+ (\d+)$} $line -> chain clock inversions] } {
+      dict set part_clock $chain $clock
+      dict set part_inversions $chain $inversions
+      dict set part_flops $chain {}
+    } elseif { [regexp {^  (\S+)$} $line -> flop] } {
+      dict lappend part_flops $chain $flop
     }
   }
-  foreach pin [$net getITerms] {
-    if { ![$pin isInputSignal] } {
-      continue
-    }
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if { [[$pin getMTerm] getName] == "SI" } {
-      lappend found [list flop $inst $inversions]
-    } elseif { [regexp {^(BUF|HB)} $master] } {
-      lappend found {*}[scan_targets [[$inst findITerm Y] getNet] $inversions]
-    } elseif { [regexp {^(INV|CKINV)} $master] } {
-      lappend found {*}[scan_targets [[$inst findITerm Y] getNet] [expr { $inversions + 1 }]]
-    }
-  }
-  return $found
-}
-
-# The clock port behind a register, back through the clock tree and the clock gates
-proc clock_port { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  while { [llength [$net getBTerms]] == 0 } {
-    set driver [lindex [lmap pin [$net getITerms] { expr { [$pin isOutputSignal] ? $pin : [continue] } }] 0]
-    set cell [$driver getInst]
-    set input [$cell findITerm [expr { [$cell findITerm CLK] != "NULL" ? "CLK" : "A" }]]
-    set net [$input getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
+  close $stream
 }
 
 # TRACE
+# Every scan_in bit of the level starts a chain
+set inputs {}
+foreach port [$block getBTerms] {
+  if { [regexp {^scan_in\[(\d+)\]$} [$port getName] -> index] } {
+    lappend inputs $index
+  }
+}
 set output_file $::env(RESULTS_DIR)/scan_chains.txt
 set stream [open $output_file w]
 puts $stream "# Scan chains of $::env(DESIGN_NAME) as routed ($source_stage). Each chain line gives the index, the"
 puts $stream "# scan input and output, the clock, the flop count and the inversions from input to output,"
 puts $stream "# every SDFH flop and inverter counted, and is followed by its flops from the scan input on."
+if { [dict size $part_flops] > 0 } {
+  puts $stream "# A flop of a partition copy is named by the copy's instance, a slash and its own name."
+}
 
 set failures 0
-for { set index 0 } { $index < $::env(SCAN_CHAINS) } { incr index } {
+set used [dict create]
+foreach index [lsort -integer $inputs] {
   set input "scan_in\[$index\]"
   set output "scan_out\[$index\]"
   set net [[$block findBTerm $input] getNet]
@@ -71,6 +65,28 @@ for { set index 0 } { $index < $::env(SCAN_CHAINS) } { incr index } {
       set end $target
       break
     }
+
+    # A partition's chain is taken whole from its list, and the trace goes on at its scan_out
+    if { $kind == "partition" } {
+      lassign $target inst chain
+      set copy [$inst getName]
+      if { ![dict exists $part_flops $chain] } {
+        utl::warn FLW 756 "chain $index enters $copy at scan_in\[$chain\], which SCAN_PART_CHAINS does not list"
+        incr failures
+        break
+      }
+      dict incr used "$copy $chain"
+      if { [llength $flops] == 0 } {
+        set clock [clock_port [$inst findITerm [dict get $part_clock $chain]]]
+      }
+      foreach flop [dict get $part_flops $chain] {
+        lappend flops "$copy/$flop"
+      }
+      incr inversions [dict get $part_inversions $chain]
+      set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+      continue
+    }
+
     set name [$target getName]
     if { [dict exists $seen $name] } {
       utl::warn FLW 751 "chain $index loops at $name"
@@ -80,7 +96,7 @@ for { set index 0 } { $index < $::env(SCAN_CHAINS) } { incr index } {
     dict set seen $name 1
     lappend flops [string map {\\ {}} $name]
     if { [llength $flops] == 1 } {
-      set clock [clock_port $target]
+      set clock [clock_port [$target findITerm CLK]]
     }
 
     # SDFH has QN alone
@@ -107,14 +123,26 @@ for { set index 0 } { $index < $::env(SCAN_CHAINS) } { incr index } {
 }
 close $stream
 
-# Every scan flop must lie on exactly one chain
+# Every scan flop of the level must lie on exactly one chain, and so must every chain of
+# every partition copy
 set scan_flops 0
+set copies 0
 foreach inst [$block getInsts] {
   if { [$inst findITerm SI] != "NULL" } {
     incr scan_flops
   }
+  if { [[$inst getMaster] isBlock] && [$inst findITerm {scan_in[0]}] != "NULL" } {
+    incr copies
+    foreach chain [dict keys $part_flops] {
+      set count [expr { [dict exists $used "[$inst getName] $chain"] ? [dict get $used "[$inst getName] $chain"] : 0 }]
+      if { $count != 1 } {
+        utl::warn FLW 757 "chain $chain of [$inst getName] lies on $count chains of the level"
+        incr failures
+      }
+    }
+  }
 }
-set chained [exec grep -c {^  } $output_file]
+set chained [exec grep -c {^  [^/]*$} $output_file]
 if { $chained != $scan_flops } {
   utl::warn FLW 755 "$chained flops on the chains, $scan_flops scan flops in the design"
   incr failures
@@ -124,5 +152,6 @@ if { $failures > 0 } {
   puts "SCAN FAIL: $failures faults, see $output_file"
   exit 1
 }
-puts "SCAN PASS: $scan_flops flops on $::env(SCAN_CHAINS) chains, written to $output_file"
+set partition_note [expr { $copies > 0 ? " and the chains of $copies partition copies" : "" }]
+puts "SCAN PASS: $scan_flops flops$partition_note on [llength $inputs] chains, written to $output_file"
 exit 0
