@@ -20,7 +20,7 @@ TOP_RESULTS  = $(FLOW_WORK)/results/asap7/ce_top/base
 KEEP_SYNTH = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
 
 .PHONY: part-place part-cts part-grt part-route part-scan part-views part-views-final top-place
-.PHONY: flow-check flow-images part-route-image clock-layers
+.PHONY: top-cts top-grt top-route top-scan flow-check flow-images part-route-image top-route-image clock-layers
 
 # openroad cannot read laypnr's databases, so placed layouts also go out as DEF
 part-place:
@@ -30,23 +30,22 @@ part-place:
 
 # Each stage after placement starts from the database that the stage before it saved.
 # part-cts always builds the tree again, and part-route redoes what is older than the tree.
-KEEP_PLACED = $(call KEEP_SYNTH,$(PART_RESULTS)) -o $(PART_RESULTS)/3_place.odb -o $(PART_RESULTS)/3_place.sdc
+KEEP_PLACED = $(call KEEP_SYNTH,$(1)) -o $(1)/3_place.odb -o $(1)/3_place.sdc
 
 part-cts:
-	$(ORFS) $(PART) $(KEEP_PLACED) do-cts
+	$(ORFS) $(PART) $(call KEEP_PLACED,$(PART_RESULTS)) do-cts
 
 part-grt:
-	$(ORFS) $(PART) $(KEEP_PLACED) grt
+	$(ORFS) $(PART) $(call KEEP_PLACED,$(PART_RESULTS)) grt
 
-# The signoff configuration reads the layout from the hand-off folder
+# The signoff configurations read each level's layout from its hand-off folder
 PART_HANDOFF = $(FLOW_WORK)/ce_part
+TOP_HANDOFF  = $(FLOW_WORK)/ce_top
+HANDOFF      = mkdir -p $(2) && for view in def gds v; do cp $(1)/6_final.$$view $(2)/final.$$view; done
 
 part-route:
-	$(ORFS) $(PART) $(KEEP_PLACED) finish
-	mkdir -p $(PART_HANDOFF)
-	cp $(PART_RESULTS)/6_final.def $(PART_HANDOFF)/final.def
-	cp $(PART_RESULTS)/6_final.gds $(PART_HANDOFF)/final.gds
-	cp $(PART_RESULTS)/6_final.v $(PART_HANDOFF)/final.v
+	$(ORFS) $(PART) $(call KEEP_PLACED,$(PART_RESULTS)) finish
+	$(call HANDOFF,$(PART_RESULTS),$(PART_HANDOFF))
 
 # The chains as routed, for the scan shift simulation
 part-scan:
@@ -74,6 +73,23 @@ top-place:
 	$(ORFS) $(TOP) $(call KEEP_SYNTH,$(TOP_RESULTS)) place
 	$(ORFS) $(TOP) 2_floorplan.odb.def 3_3_place_gp.odb.def 3_place.odb.def
 
+# The top's stages read the routed partition's views and GDS, so part-route and
+# part-views-final come first
+top-cts:
+	$(ORFS) $(TOP) $(call KEEP_PLACED,$(TOP_RESULTS)) do-cts
+
+top-grt:
+	$(ORFS) $(TOP) $(call KEEP_PLACED,$(TOP_RESULTS)) grt
+
+top-route:
+	$(ORFS) $(TOP) $(call KEEP_PLACED,$(TOP_RESULTS)) finish
+	$(call HANDOFF,$(TOP_RESULTS),$(TOP_HANDOFF))
+
+# All 40 chains as routed, the partitions' taken from their own list
+top-scan:
+	$(ORFS) $(TOP) SCAN_SOURCE=6_final RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/scan_chains.tcl RUN_LOG_NAME_STEM=scan_chains run
+	grep -q "SCAN PASS" $(FLOW_WORK)/logs/asap7/ce_top/base/scan_chains.log
+
 flow-check:
 	scripts/check_floorplan.sh flow/ce_part/config.mk $(PART_RESULTS)/3_place.odb.def
 	scripts/check_floorplan.sh flow/ce_top/config.mk $(TOP_RESULTS)/3_place.odb.def $(PART_RESULTS)/ce_part.lef
@@ -88,13 +104,20 @@ flow-images:
 part-route-image:
 	LAYOUT_DEF=$(PART_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_WORK)/ce_part_route.png $(IMAGE)
 
-# Clock wire by layer on the routed partition, which must keep its trunk on the trunk layers,
+top-route-image:
+	LAYOUT_DEF=$(TOP_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_WORK)/ce_top_route.png \
+	  LAYOUT_LEFS=$(PART_RESULTS)/ce_part.lef $(IMAGE)
+
+# Clock wire by layer on the routed partition and top, which must keep their trunks on their trunk layers,
 # and on a case whose trunk lies on M3, which must fail
 CLOCK_LAYERS = FLOW_HOME=$(FLOW_HOME) CLOCK_PIN_REACH=0.5 openroad -exit -no_splash scripts/clock_layers.tcl
 
 clock-layers:
 	LAYOUT_DEF=$(PART_RESULTS)/6_final.def $(CLOCK_LAYERS) > $(FLOW_WORK)/clock_layers_part.log
 	grep -v "^\[INFO ODB" $(FLOW_WORK)/clock_layers_part.log
+	LAYOUT_DEF=$(TOP_RESULTS)/6_final.def LAYOUT_LEFS=$(PART_RESULTS)/ce_part.lef CLOCK_LEVEL=top \
+	  $(CLOCK_LAYERS) > $(FLOW_WORK)/clock_layers_top.log
+	grep -v "^\[INFO ODB" $(FLOW_WORK)/clock_layers_top.log
 	! LAYOUT_DEF=tests/cases/clock_layers/trunk_on_m3.def $(CLOCK_LAYERS) > $(FLOW_WORK)/clock_layers_case.log
 	grep "CLOCK LAYERS FAIL" $(FLOW_WORK)/clock_layers_case.log
 
