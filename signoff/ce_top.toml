@@ -38,6 +38,8 @@ load_ff = 4
 [[macro]]
 name = "ce_part"
 lef = "build/flow/results/asap7/ce_part/base/ce_part.lef"
+gds = "build/flow/ce_part/final.gds"
+lib = { slow = "build/flow/results/asap7/ce_part/base/ce_part_slow.lib", typical = "build/flow/results/asap7/ce_part/base/ce_part_typical.lib", fast = "build/flow/results/asap7/ce_part/base/ce_part_fast.lib" }
 
 [[coverage.exclude]]
 module = "state_buffer"
