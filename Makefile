@@ -82,6 +82,16 @@ checks: check-vt check-utilization check-ir check-fourstate check-clocks check-f
 
 test: model-test unit-test lock-design-bench check-selftest check-fourstate-rtl
 
-layout: grade synth part-place part-views top-place flow-check placed-check
+# ROUTED PARTITION
+# Router violations and routed setup and hold against signoff/pending
+ROUTED_CHECK = RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/check_routed.tcl RUN_LOG_NAME_STEM=check_routed run
+
+.PHONY: routed-check
+routed-check:
+	$(ORFS) $(PART) $(ROUTED_CHECK)
+	grep -q "ROUTED PASS" $(FLOW_WORK)/logs/asap7/ce_part/base/check_routed.log
+
+# The partition is routed first, and the top is placed against its routed views
+layout: grade synth part-place part-cts part-route part-views-final part-scan top-place flow-check placed-check routed-check
 
 ci: layout test eq early

@@ -71,9 +71,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model and unit tests, `signoff run --only lock,design,bench,mutants` at both levels, the
-self-test of the project checks and the four-state simulation of the RTL, synthesis, the layout of both
-levels to detailed placement, the floorplan and placed-layout checks, equivalence of the synthesized
-netlists and `signoff run --early` on both placed layouts. `make bench` runs the testbench alone, and
-`make cases` rewrites the test cases from the model. The partition's route to GDS is
-`make part-place part-cts part-route part-views-final part-scan`, and `make checks` runs the project
-checks on routed layouts. build/ holds every result and is rebuilt from the committed files.
+self-test of the project checks and the four-state simulation of the RTL, synthesis, the partition's
+layout to GDS with its routed views and scan chain list, the top's layout to detailed placement against
+those views, the floorplan, placed-layout and routed-layout checks, equivalence of the synthesized
+netlists and `signoff run --early` on both placed layouts. `make bench` runs the testbench alone,
+`make cases` rewrites the test cases from the model, and `make checks` runs the project checks on routed
+layouts. build/ holds every result and is rebuilt from the committed files.
