@@ -131,6 +131,21 @@ foreach chain $chains {
   incr index
 }
 
+# True where a net reaches a port, directly or through a run of buffers
+proc scan_reaches_port { net } {
+  while { $net != "NULL" } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set loads [lmap item [$net getITerms] { expr { [$item isInputSignal] ? $item : [continue] } }]
+    if { [llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return 0
+}
+
 # PARTITION CHAINS
 # A partition's chain i runs from its scan_in[i] to its scan_out[i]. The RTL wires scan_in[k]
 # of the top to a partition's scan_in[i], and synthesis ties scan_out[k] low, because the
@@ -151,6 +166,12 @@ foreach inst $partitions {
       set net [[[$driver getInst] findITerm A] getNet]
     }
     regexp {^scan_in\[(\d+)\]$} [[lindex [$net getBTerms] 0] getName] -> index
+
+    # The top's RTL passes the partitions' scan outputs to its ports, which then need no stitch
+    if { [scan_reaches_port [$pin getNet]] } {
+      utl::info FLW 782 "scan chain $index: [$inst getName] chain $chain, wired in the RTL"
+      continue
+    }
     if { [$pin getNet] == "NULL" } {
       $pin connect [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
     }
