@@ -17,3 +17,5 @@ route_part_b,2026-12-24,ce_part,GDS,,28.2,0,7.8,0,0,38667,"core sized for 43% gr
 route_part_c,2026-12-24,ce_part,GDS,,25.9,0,7.2,0,0,40719,"core sized for 55% growth; utilization 59.3%"
 route_part_d,2026-12-24,ce_part,GDS,114770,30.1,0,7.3,0,0,39830,"core sized for 50% growth, chosen; utilization 61.2%; insertion 353 to 387 ps and skew 27 ps at SS"
 signoff_part,2026-12-24,ce_part,sign-off,114770,35.3,0,7.1,0,0,39830,"full sign-off OPEN: 26 checks pass, ir open at 0.92%"
+route_top_a,2026-12-24,ce_top,GDS,,-14.3,-51,7.2,,,,"chains 32 to 39, tree balanced against the partitions' insertion, partition GDS merged; placed +25.9 ps; netlist before the scan pass-through"
+place_top_ci,2026-12-24,ce_top,detailed placement,,-182.0,-885,-3.4,,,,"current netlist with the scan pass-through; worst from the parser's south slice to the SW partition's grid copy"

@@ -5,8 +5,8 @@ layers. It cancels the other layer with its prior estimate, correlates the recei
 means, and runs a scalar Kalman filter and an RTS smoother over the 14 symbols of each tap. It is built in
 ASAP7 at 1105.92 MHz under the long-life limits, as a top `ce_top` around four copies of one hardened
 partition `ce_part`, with 60 SRAMs in all. It is not signed off. The partition is routed to GDS and its
-sign-off run is OPEN on one item, the IR drop. The top is placed and meets placed timing, and its routing
-and sign-off are the next work.
+sign-off run is OPEN on one item, the IR drop. The top has been taken through its clock tree and routing
+to -14.3 ps of setup slack, but its placed timing is not yet stable and its sign-off has not been run.
 
 ![ce_part routed](doc/images/ce_part_routed.png)
 
@@ -20,7 +20,8 @@ lanes and the Kalman array between them, and the signal pins on the east edge th
 | partition sign-off (`signoff run`) | SIGNOFF PASS | OPEN: 26 checks pass, IR drop open | `signoff_part` |
 | core clock setup at SS, routed partition, sign-off | slack >= 0 | +35.3 ps | `signoff_part` |
 | hold at FF, routed partition, sign-off | slack >= 0 | +7.1 ps | `signoff_part` |
-| placed setup at SS with OCV and aging derates, top | WNS >= -45 ps | +66.7 ps | `place_spine_repair` |
+| placed setup at SS with OCV and aging derates, top | WNS >= -45 ps | +66.7 and +25.9 ps on earlier netlists, -182 ps on the current one (open) | `place_spine_repair`, `route_top_a`, CI run of the current commit |
+| routed setup / hold, top, flow's final report | slack >= 0 | -14.3 ps / +7.2 ps (open) | `route_top_a` |
 | clock insertion to every flop and SRAM, partition alone, SS | at most 640 ps | 353 to 387 ps | `route_part_d` |
 | clock skew, partition alone, SS | at most 120 ps | 27.2 ps | `route_part_d` |
 | clock slew at SS, partition | at most 45 ps | 39.3 ps | `route_part_d` |
@@ -39,9 +40,10 @@ still open is listed in signoff/pending. The main open items are:
 - The locked tile-interval goal of 1058 cycles is the four-lane figure. The lanes were set to two from
   counted cells (128,848 cells a partition at four lanes), so the goal stands open at 2010 cycles.
 - The partition's static IR drop is 0.92% against its 0.5% share of the 3% budget.
-- The top has not been taken through its clock tree, routing and GDS in a committed run, so its sign-off,
-  flat timing across the partitions, the top's scan chains, the IR sum of both levels and the hand-off views
-  are not yet measured.
+- The top's placed timing moves by up to 250 ps between nearly equal netlists, because the crossings of
+  the spine from the parser to the south partitions have no fixed place. The routed top misses setup by
+  14.3 ps. Its sign-off, flat timing across the partitions, the 40-chain scan simulation, the IR sum of both
+  levels and the hand-off views are not yet measured.
 
 ## Layout of the repository
 
