@@ -39,11 +39,14 @@ set_output_delay {*}$outside -max 405 [get_ports {m_axis_tvalid m_axis_tdata* m_
 set_output_delay {*}$outside -min 0 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast}]
 
 # CORE_CLK: SCAN
+# Chain 39 holds the rt_clk flops, so its ports are timed against rt_clk below.
 set boundary [expr {0.35 * $period}]
-set_input_delay {*}$outside -max $boundary [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $boundary [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set scan_inputs [delete_from_list [get_ports scan_in*] [get_ports {scan_in[39]}]]
+set scan_outputs [delete_from_list [get_ports scan_out*] [get_ports {scan_out[39]}]]
+set_input_delay {*}$outside -max $boundary $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $boundary $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 
 # The chains carry no data while scan_en is held low, and chain 39 runs on rt_clk, so these ports are left out here.
 # The shift mode times them.
@@ -52,8 +55,10 @@ set_false_path -to [get_ports scan_out*]
 
 # RT_CLK: SLOT STROBE
 set rt_outside [at_mean_arrival rt_clk]
-set_input_delay {*}$rt_outside -max [expr {0.35 * $rt_period}] [get_ports rt_slot]
-set_input_delay {*}$rt_outside -min 0 [get_ports rt_slot]
+set_input_delay {*}$rt_outside -max [expr {0.35 * $rt_period}] [get_ports {rt_slot scan_in[39]}]
+set_input_delay {*}$rt_outside -min 0 [get_ports {rt_slot scan_in[39]}]
+set_output_delay {*}$rt_outside -max [expr {0.35 * $rt_period}] [get_ports {scan_out[39]}]
+set_output_delay {*}$rt_outside -min 0 [get_ports {scan_out[39]}]
 
 # RESETS
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
