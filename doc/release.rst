@@ -99,7 +99,8 @@ the sign-off figures are also in runs/signoff.csv.
      - 14.2%, 5.0%
    * - router violations and DRC
      - none
-     - none
+     - none; sign-off's DRC checks sampled windows only, 88 of 440 in the partition and 435 of
+       2,173 at the top
    * - scan shift through all 40 chains
      - every chain shifts
      - pass, 2,364 cycles

@@ -46,7 +46,7 @@ drawn from the routed DEF by scripts/layout_image.tcl (`make part-route-image to
 | static IR drop, sum of both levels | 3% | 1.56% VDD, 1.52% VSS | `clean_a` |
 | partition utilization and channel widths | 62%, channels at most 12 um | 59.5%, widest channel 10.82 um | `clean_a` |
 | SLVT share of cells | at most 25% | 14.2% partition, 5.0% top | `clean_a` |
-| router violations and DRC, both levels | none | none | `clean_a` |
+| router violations and DRC, both levels | none | none (sign-off's DRC checks sampled windows only: 88 of 440 in the partition, 435 of 2,173 at the top) | `clean_a` |
 | trunk-layer report | trunks on M5 to M6 (partition), M5 to M7 (top) | pass at both levels, pictures in doc/integration.rst | `clean_a` |
 | routed netlists equal to the RTL | proved | proved at both levels in sign-off, and by the project's own routed check in CI | `clean_a` |
 | scan shift through all 40 chains | every chain shifts | all 40 chains through the routed netlists, 2,364 cycles; the partition's 8 alone, 1,990 cycles | `clean_a` |
