@@ -1,3 +1,8 @@
+# BARRED CELLS
+# The floorplan stage sizes cells in its setup repair before any other step sets the dont-use
+# list, so the list is set here, ahead of it.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -60,6 +60,17 @@ expect_fail ir_spread "IR SPREAD FAIL: .* holds no instance of ce_part" \
 expect_fail cell_classes "CELL CLASSES FAIL: 1 unclassified" \
   scripts/cell_classes.py $cases/cell_classes/unknown_cell.def
 
+# A view written before its source database was saved again, as a crashed session leaves it
+mkdir -p $build/views
+cp $cases/views/ce_part_fast.lib $cases/views/ce_part.lef $build/views/
+echo "stand-in for a partition database" > $build/views/6_final.odb
+touch -d '2026-01-01 00:00' $build/views/ce_part_fast.lib
+expect_fail stale_views "VIEWS FAIL: fast: .*ce_part_fast.lib is older than" \
+  scripts/check_views.sh $build/views 6_final fast
+
+expect_fail barred_cells "BARRED CELLS FAIL: .*1 INVxp33_ASAP7_75t_R" \
+  scripts/check_barred.py --barred '*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*' $cases/barred_cells/sized_down.def
+
 # CLOCKS AND FLAT TIMING
 expect_fail clock_checks "skew .* over 120.0 ps" \
   env CHECK_LEVEL=ce_part PART_NETLIST=$cases/clock_checks/ce_part.v PART_SPEF=$cases/clock_checks/ce_part.spef \

@@ -1,0 +1,1 @@
+MACRO ce_part

@@ -1,0 +1,1 @@
+library (ce_part_fast) {}
