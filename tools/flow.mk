@@ -4,12 +4,15 @@ FLOW_WORK  ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 4
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line. DFFHQx4
-# has no scan twin, and the scan flops stay free for repair to size.
+# has no scan twin, and the scan flops stay free for repair to size. The barred kinds may stand
+# nowhere in a layout. Clock gates are kept out of repair as well, but the design's own clock
+# gates are ICG cells that synthesis instantiates.
+BARRED_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   NUM_CORES=$(FLOW_CORES) \
   WORK_HOME=$(FLOW_WORK) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*'
+  DONT_USE_CELLS='$(BARRED_CELLS) ICG*'
 
 PART         = DESIGN_CONFIG=$(FLOW_ROOT)/flow/ce_part/config.mk
 TOP          = DESIGN_CONFIG=$(FLOW_ROOT)/flow/ce_top/config.mk
@@ -55,11 +58,18 @@ part-scan:
 # One session a corner, so each view carries its own corner's delays. The top starts
 # from the placed partition until the partition is routed.
 VIEW_SOURCE ?= 3_place
+# Each corner's files are removed before its session and must exist, newer than the source
+# database, after it: the session target never fails, even when the session crashes.
 VIEWS = $(ORFS) $(PART) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl
+define part_view
+	rm -f $(PART_RESULTS)/ce_part_$(2).lib $(PART_RESULTS)/ce_part_$(2).insertion $(PART_RESULTS)/ce_part.lef
+	$(VIEWS) VIEW_SOURCE=$(1) CORNERS=$(2) RUN_LOG_NAME_STEM=views_$(2) run
+	scripts/check_views.sh $(PART_RESULTS) $(1) $(2)
+endef
 define part_views
-	$(VIEWS) VIEW_SOURCE=$(1) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
-	$(VIEWS) VIEW_SOURCE=$(1) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
-	$(VIEWS) VIEW_SOURCE=$(1) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+	$(call part_view,$(1),fast)
+	$(call part_view,$(1),slow)
+	$(call part_view,$(1),typical)
 endef
 
 part-views:
@@ -130,5 +140,6 @@ placed-check:
 	grep -q "PLACED PASS" $(FLOW_WORK)/logs/asap7/ce_part/base/check_placed.log
 	$(ORFS) $(TOP) $(PLACED_CHECK)
 	grep -q "PLACED PASS" $(FLOW_WORK)/logs/asap7/ce_top/base/check_placed.log
+	scripts/check_barred.py --barred '$(BARRED_CELLS)' $(PART_RESULTS)/3_place.odb.def $(TOP_RESULTS)/3_place.odb.def
 
 .PHONY: placed-check
