@@ -49,7 +49,7 @@ CHECK_ORD   = openroad -exit -no_splash -threads 4
 PART_ROUTED = PART_NETLIST=$(PART_RESULTS)/6_final.v PART_SPEF=$(PART_RESULTS)/6_final.spef
 TOP_ROUTED  = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef
 
-.PHONY: checks check-selftest check-vt check-utilization check-ir check-ir-spread check-fourstate check-fourstate-rtl check-clocks check-flat check-scan
+.PHONY: checks check-selftest check-vt check-utilization check-ir check-ir-spread check-fourstate check-fourstate-rtl check-clocks check-clocks-part check-clocks-top check-flat check-scan
 
 check-selftest:
 	tests/checks/run.sh
@@ -82,8 +82,12 @@ check-fourstate-rtl:
 check-fourstate: check-fourstate-rtl
 	TOP_NETLIST=$(TOP_RESULTS)/6_final.v PART_NETLIST=$(PART_RESULTS)/6_final.v FOURSTATE_STITCHED=1 tools/fourstate.sh netlist
 
-check-clocks:
+check-clocks: check-clocks-part check-clocks-top
+
+check-clocks-part:
 	CHECK_LEVEL=ce_part $(PART_ROUTED) $(CHECK_STA) scripts/clock_checks.tcl
+
+check-clocks-top:
 	CHECK_LEVEL=ce_top $(PART_ROUTED) $(TOP_ROUTED) $(CHECK_STA) scripts/clock_checks.tcl
 
 check-flat:
@@ -93,7 +97,7 @@ check-scan:
 	scripts/scan_shift_sim.py $(PART_RESULTS)/6_final.v --chains $(PART_RESULTS)/scan_chains.txt --top ce_part --build build/checks/scan_shift/ce_part
 	scripts/scan_shift_sim.py $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v --chains $(TOP_RESULTS)/scan_chains.txt --top ce_top --build build/checks/scan_shift/ce_top
 
-CHECKS_AFTER_SIGNOFF = check-vt check-utilization check-ir check-fourstate check-clocks check-flat
+CHECKS_AFTER_SIGNOFF = check-vt check-utilization check-ir check-fourstate check-clocks-part check-clocks-top check-flat
 checks: $(CHECKS_AFTER_SIGNOFF) check-scan
 
 test: model-test unit-test lock-design-bench check-selftest check-fourstate-rtl
@@ -108,6 +112,7 @@ routed-check:
 	grep -q "ROUTED PASS" $(FLOW_WORK)/logs/asap7/ce_part/base/check_routed.log
 	$(ORFS) $(TOP) $(ROUTED_CHECK)
 	grep -q "ROUTED PASS" $(FLOW_WORK)/logs/asap7/ce_top/base/check_routed.log
+	scripts/check_barred.py --barred '$(BARRED_CELLS)' $(PART_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 
 # The partition is routed first, and the top is placed and routed against its routed views
 PART_FLOW = part-place part-cts part-route part-views-final part-scan
@@ -120,9 +125,13 @@ ci: layout test eq eq-routed early
 # Every level from a clean checkout to GDS, the sign-off command on each, the partition
 # first since the top's levels check reads its run, then the project's own checks and
 # the hand-off views. The scan shift simulation needs only the layouts and takes over an
-# hour, so it runs beside the sign-off runs. Every step runs, and any failure fails the
-# target at the end.
+# hour, so it runs beside the sign-off runs. The project's checks run side by side after
+# them, CHECK_JOBS targets at once, and the timing checks CHECK_SESSIONS corner and mode
+# sessions at once each. Every step runs, and any failure fails the target at the end.
 SIGNOFF_CORES ?= 12
+CHECK_JOBS ?= 3
+CHECK_SESSIONS ?= 3
+export CHECK_SESSIONS
 
 .PHONY: signoff signoff-levels
 signoff-levels:
@@ -135,6 +144,6 @@ signoff-levels:
 signoff: layout
 	status=0; \
 	$(MAKE) -k -j 2 signoff-levels check-scan || status=1; \
-	$(MAKE) -k $(CHECKS_AFTER_SIGNOFF) clock-layers || status=1; \
+	$(MAKE) -k -j $(CHECK_JOBS) $(CHECKS_AFTER_SIGNOFF) clock-layers || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

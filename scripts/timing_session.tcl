@@ -1,20 +1,52 @@
 # SESSIONS
 # Each corner and mode is timed in a session of its own, as sign-off does, so no view of one
-# corner leaks into another. The calling script sets check_script and check_corners.
+# corner leaks into another. The calling script sets check_script and check_corners. Up to
+# CHECK_SESSIONS sessions run side by side (one unless set), each with its own log, which is
+# printed once the session has ended, in the order of the sessions.
 if { ![info exists ::env(CHECK_CORNER)] } {
-  set sessions 0
-  set failed 0
-  foreach corner $check_corners {
-    foreach mode {func shift} {
-      set ::env(CHECK_CORNER) $corner
-      set ::env(CHECK_MODE) $mode
-      incr sessions
-      if { [catch { exec timeout 3600 [info nameofexecutable] -no_splash -threads 4 -exit $check_script >@ stdout 2>@ stderr }] } {
-        incr failed
-      }
-    }
+  set parallel [expr { [info exists ::env(CHECK_SESSIONS)] ? $::env(CHECK_SESSIONS) : 1 }]
+  if { ![string is integer -strict $parallel] || $parallel < 1 } {
+    puts "FAIL: CHECK_SESSIONS must be a whole number of at least 1, not $parallel"
+    exit 1
   }
   set name [file rootname [file tail $check_script]]
+  set log_dir [file join [expr { [info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks" }] sessions]
+  file mkdir $log_dir
+  set queue {}
+  foreach corner $check_corners {
+    foreach mode {func shift} {
+      lappend queue [list $corner $mode]
+    }
+  }
+  set sessions [llength $queue]
+  set failed 0
+  set running {}
+  # A session's exit code comes with the close of its pipeline, which waits for it to end
+  proc finish_session { entry } {
+    global failed
+    lassign $entry channel log
+    if { [catch { close $channel }] } {
+      incr failed
+    }
+    set stream [open $log]
+    puts -nonewline [read $stream]
+    close $stream
+  }
+  while { [llength $queue] > 0 || [llength $running] > 0 } {
+    if { [llength $queue] > 0 && [llength $running] < $parallel } {
+      lassign [lindex $queue 0] corner mode
+      set queue [lrange $queue 1 end]
+      set ::env(CHECK_CORNER) $corner
+      set ::env(CHECK_MODE) $mode
+      set log [file join $log_dir $name.[string map {ce_ {}} [expr { [info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "level" }]].$corner.$mode.log]
+      set command [list timeout 3600 [info nameofexecutable] -no_splash -threads 4 -exit $check_script]
+      lappend running [list [open "|$command >& $log" w] $log]
+      continue
+    }
+    finish_session [lindex $running 0]
+    set running [lrange $running 1 end]
+  }
+  unset ::env(CHECK_CORNER) ::env(CHECK_MODE)
   if { $failed > 0 } {
     puts "[string toupper $name] FAIL: $failed of $sessions corner and mode sessions failed"
     exit 1
