@@ -45,7 +45,14 @@ export CLOCK_TRUNK_LAYER     = $(word 1,$(GRADE_PART_TRUNK_LAYERS))
 export ROUTING_ADJUSTMENT    = 0.25
 
 # PLACEMENT
+# Timing-driven placement weights nets by slack but keeps none of the buffers that its repair
+# passes plan while the cells are still heaped: at 60 ps they added 40,408 buffers to the
+# partition. The resize stage buffers the spread placement for the limits instead, and setup
+# repair follows it with sizing first: 79,322 cells placed in the partition instead of
+# 102,155, and 58,786 at the top instead of 83,330 (runs/cells_b.rst).
 export GPL_TIMING_DRIVEN      = 1
+export GPL_KEEP_OVERFLOW      = 0
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/setup_after_resize.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
