@@ -50,8 +50,12 @@ export SLEW_MARGIN   = 5
 
 # SCAN
 # Chains are stitched by location once the cells have places, and each runs out from the
-# east edge and back in a band of its own
+# east edge and back in a band of its own. Once the tree exists they are stitched again with
+# the flops of each clock leaf in a row, so that shift paths see little skew and need few hold
+# cells (SCAN_CLOCK_CHAINS counts the chains for that step, and stitches them as SCAN_CHAINS).
 export SCAN_CHAINS           = 8
+export SCAN_CLOCK_CHAINS     = core_clk:8
+export SCAN_REORDER          = 1
 export SCAN_COLUMN_WIDTH     = 5
 export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
@@ -68,6 +72,10 @@ export CLOCK_BUFFERS          = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP
 export CTS_ARGS               = -max_skew 40 -buf_list {$(CLOCK_BUFFERS)}
 # Hold is met with 8 ps in hand, since flat timing across the hierarchy reads it a few ps worse
 export HOLD_SLACK_MARGIN      = 8
+# Repair behind the tree keeps every clocked cell where the tree left it. Without this, its cell
+# moves took two registers 22 um from their leaf buffer once the chains were stitched again,
+# and their clock slew reached 52.5 ps against 45 (runs/cells_b.rst, trials pT and pU).
+export CTS_FIRM_TREE          = 1
 
 # GLOBAL ROUTE
 export CLOCK_TRUNK_LAYERS   = $(GRADE_PART_TRUNK_LAYERS)

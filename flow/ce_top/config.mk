@@ -104,11 +104,13 @@ export CTS_FIRM_TREE          = 1
 export SCAN_REORDER           = 1
 
 # The repair's buffer removal leaves paths over 1 ns short at this level when timed in full,
-# and the whole repair is then taken back, so it only sizes and adds buffers. Behind the tree
-# its setup moves shift no cells either (the named moves imply that), so that registers stay
-# by their clock leaves.
+# and the whole repair is then taken back. Its buffering pass put 15,512 buffers in at once for
+# 14 endpoints 30 ps short behind the tree (trial r2), so the repair only sizes, swaps pins and
+# threshold voltages and rebuilds logic; global route's repair closes what is left (trial tC).
+# Behind the tree its setup moves shift no cells either (the named moves imply that), so that
+# registers stay by their clock leaves.
 export SKIP_BUFFER_REMOVAL    = 1
-export SETUP_MOVE_SEQUENCE    = size,buffer,swap,vt_swap,remap
+export SETUP_MOVE_SEQUENCE    = size,swap,vt_swap,remap
 
 # GLOBAL ROUTE
 # The common 25% of each layer held back left the band north of the soft SRAMs short of
