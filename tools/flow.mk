@@ -6,13 +6,14 @@ FLOW_CORES ?= 4
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line. DFFHQx4
 # has no scan twin, and the scan flops stay free for repair to size. The barred kinds may stand
 # nowhere in a layout. Clock gates are kept out of repair as well, but the design's own clock
-# gates are ICG cells that synthesis instantiates.
+# gates are ICG cells that synthesis instantiates. The x4 scan flops load the clock 30% more
+# than x1 to x3 and drew repair's upsizing where x2 met the same limits (runs/cells_b.rst).
 BARRED_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   NUM_CORES=$(FLOW_CORES) \
   WORK_HOME=$(FLOW_WORK) \
-  DONT_USE_CELLS='$(BARRED_CELLS) ICG*'
+  DONT_USE_CELLS='$(BARRED_CELLS) ICG* SDFHx4_ASAP7* SDFLx4_ASAP7*'
 
 PART         = DESIGN_CONFIG=$(FLOW_ROOT)/flow/ce_part/config.mk
 TOP          = DESIGN_CONFIG=$(FLOW_ROOT)/flow/ce_top/config.mk
