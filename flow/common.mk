@@ -44,6 +44,9 @@ export MIN_CLK_ROUTING_LAYER = $(word 1,$(GRADE_LEAF_LAYERS))
 export CLOCK_TRUNK_LAYER     = $(word 1,$(GRADE_PART_TRUNK_LAYERS))
 export ROUTING_ADJUSTMENT    = 0.25
 
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/slew_after_repair.tcl
+
 # PLACEMENT
 # Timing-driven placement weights nets by slack but keeps none of the buffers that its repair
 # passes plan while the cells are still heaped: at 60 ps they added 40,408 buffers to the
