@@ -1,7 +1,8 @@
 FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_WORK  ?= $(FLOW_ROOT)/build/flow
-FLOW_CORES ?= 4
+# Layout stages run on 8 threads, which the trials used; the layout repeats exactly at a fixed count
+FLOW_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line. DFFHQx4
 # has no scan twin, and the scan flops stay free for repair to size. The barred kinds may stand
