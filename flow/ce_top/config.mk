@@ -97,10 +97,8 @@ export CLOCK_BUFFERS          = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP
 
 # The tree's nets keep the plain width and spacing. With the builder's double spacing the
 # router changed tracks beside crowded pins through short M4 jogs, which took trunk nets off
-# their trunk layers. The tree aims its slews at 5/6 of the 45 ps limit (a load ratio of 0.5
-# for the builder's 0.6): on estimated wires it read 40.5 ps at worst, and once routed one net
-# of a BUFx6f driving two BUFx24 leaf buffers 27 um away reached 54.6 ps (trial r3).
-export CTS_ARGS               = -max_skew 40 -apply_ndr none -load_ratio 0.5 -buf_list {$(CLOCK_BUFFERS)}
+# their trunk layers.
+export CTS_ARGS               = -max_skew 40 -apply_ndr none -buf_list {$(CLOCK_BUFFERS)}
 export HOLD_SLACK_MARGIN      = 8
 export CTS_FIRM_TREE          = 1
 export SCAN_REORDER           = 1
