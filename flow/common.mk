@@ -46,6 +46,11 @@ export ROUTING_ADJUSTMENT    = 0.25
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/slew_after_repair.tcl
+# The hook also drives each clock net on the global routes to 4 ps inside the clock transition
+# limit: routing added 3.7 ps to the worst net seen at the top (50.9 to 54.6 ps), and a net
+# driven to 45.0 ps there read 45.1 ps once routed (run r5)
+export CLOCK_SLEW_LIMIT      = $(GRADE_MAX_CLOCK_TRANSITION)
+export CLOCK_SLEW_MARGIN     = 4
 
 # PLACEMENT
 # Timing-driven placement weights nets by slack but keeps none of the buffers that its repair

@@ -31,3 +31,30 @@ proc clock_port { pin } {
   }
   return [[lindex [$net getBTerms] 0] getName]
 }
+
+# The clock nets of the level, from its clock ports down through buffers and clock gates
+proc clock_tree_nets { block } {
+  set nets [lmap port $::env(CLOCK_PORT) { [$block findBTerm $port] getNet }]
+  set seen [dict create]
+  set tree {}
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $tree
+}

@@ -6,6 +6,54 @@
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
+
+# CLOCK NET DRIVE
+# The tree builder sizes its buffers on estimated wires, and routing can load a trunk net far
+# more: in run r4 one BUFx6f at the top drove two BUFx24 and five BUFx6f leaf buffers over
+# 27 um on M7, which read 40.0 ps at the tree, 50.9 ps on the global routes and 54.6 ps once
+# routed, against the 45 ps clock limit. A same-size SLVT driver still read 48.2 ps. Each
+# clock net whose worst pin the global routes put over CLOCK_SLEW_LIMIT less CLOCK_SLEW_MARGIN
+# at SS gets the next larger buffer of CLOCK_BUFFERS, up to three steps, and is legalized with
+# the rest below.
+set clock_slew_target [expr { $::env(CLOCK_SLEW_LIMIT) - $::env(CLOCK_SLEW_MARGIN) }]
+source $::env(FLOW_SCRIPTS)/clock_class.tcl
+proc clock_net_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    set worst [expr { max($worst, $slew) }]
+  }
+  return $worst
+}
+set clock_block [ord::get_db_block]
+for { set step 1 } { $step <= 3 } { incr step } {
+  set resized 0
+  foreach net [clock_tree_nets $clock_block] {
+    set slew [clock_net_slew $net]
+    if { $slew <= $clock_slew_target } {
+      continue
+    }
+    set driver [lindex [lmap item [$net getITerms] { expr { [$item isOutputSignal] ? $item : [continue] } }] 0]
+    set inst [expr { $driver == "" ? "" : [$driver getInst] }]
+    set index [expr { $inst == "" ? -1 : [lsearch -exact $::env(CLOCK_BUFFERS) [[$inst getMaster] getName]] }]
+    if { $index < 0 || $index == [llength $::env(CLOCK_BUFFERS)] - 1 } {
+      utl::warn FLW 780 [format "clock net %s reads %.1f ps on the global routes, and its driver has no larger clock buffer" \
+        [$net getName] $slew]
+      continue
+    }
+    set master [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) [expr { $index + 1 }]]]
+    utl::info FLW 781 [format "clock net %s reads %.1f ps on the global routes: %s %s to %s" \
+      [$net getName] $slew [$inst getName] [[$inst getMaster] getName] [$master getName]]
+    $inst swapMaster $master
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+  if { $resized == 0 } {
+    break
+  }
+  estimate_parasitics -global_routing
+}
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
