@@ -46,9 +46,10 @@ export ROUTING_ADJUSTMENT    = 0.25
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/slew_after_repair.tcl
-# The hook also drives each clock net on the global routes to 4 ps inside the clock transition
-# limit: routing added 3.7 ps to the worst net seen at the top (50.9 to 54.6 ps), and a net
-# driven to 45.0 ps there read 45.1 ps once routed (run r5)
+# The hook also drives each clock net on the global routes to CLOCK_SLEW_MARGIN inside the
+# clock transition limit. At the top, whose trunks rise to M7, routing added 3.7 ps to the worst
+# net (50.9 to 54.6 ps), and a net driven to 45.0 ps there read 45.1 ps once routed (run r5),
+# so the top keeps 4 ps; the partition sets its own margin
 export CLOCK_SLEW_LIMIT      = $(GRADE_MAX_CLOCK_TRANSITION)
 export CLOCK_SLEW_MARGIN     = 4
 

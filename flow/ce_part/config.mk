@@ -76,6 +76,11 @@ export HOLD_SLACK_MARGIN      = 8
 # moves took two registers 22 um from their leaf buffer once the chains were stitched again,
 # and their clock slew reached 52.5 ps against 45 (runs/cells_b.rst, trials pT and pU).
 export CTS_FIRM_TREE          = 1
+# In the partition routing came out below the global routes on the clock nets (worst pin 44.6 ps
+# there, 40.5 ps routed, run r4), so its clock nets are driven to the limit itself. With 4 ps
+# kept, nine drivers grew, the partition's views moved, and the top placed 7,358 more cells
+# and routed 1.5 ps short of setup (run r7).
+export CLOCK_SLEW_MARGIN      = 0
 
 # GLOBAL ROUTE
 export CLOCK_TRUNK_LAYERS   = $(GRADE_PART_TRUNK_LAYERS)

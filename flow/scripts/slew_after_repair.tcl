@@ -1,11 +1,8 @@
-# SLEW REPAIR AFTER TIMING REPAIR
-# Global route's timing repair resizes and rebuilds logic after its own slew repair, and no later
-# step buffers for the limits. At the top that left 36 pins over the 60 ps transition limit at
-# SS, up to 151 ps, and in the partition two at 60.6 ps (trial tC). The limits are repaired once
-# more on the global routes, the changed cells legalized and their nets routed again.
+# CLOCK DRIVE, TIMING AND SLEW AFTER GLOBAL ROUTE'S REPAIR
+# On the global routes, after the flow's own repair: the clock nets are driven to the clock
+# limit, and the slew limits are repaired last.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design_helper
 
 # CLOCK NET DRIVE
 # The tree builder sizes its buffers on estimated wires, and routing can load a trunk net far
@@ -53,6 +50,13 @@ for { set step 1 } { $step <= 3 } { incr step } {
   }
   estimate_parasitics -global_routing
 }
+
+# SLEW
+# Global route's timing repair resizes and rebuilds logic after its own slew repair, and no later
+# step buffers for the limits. At the top that left 36 pins over the 60 ps transition limit at
+# SS, up to 151 ps, and in the partition two at 60.6 ps (trial tC). The limits are repaired once
+# more after the last timing repair, the changed cells legalized and their nets routed again.
+repair_design_helper
 
 detailed_placement
 global_route -end_incremental
