@@ -53,6 +53,12 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/slew_after_repair.tcl
 export CLOCK_SLEW_LIMIT      = $(GRADE_MAX_CLOCK_TRANSITION)
 export CLOCK_SLEW_MARGIN     = 4
 
+# DETAILED ROUTE
+# The slew limits are repaired once more on the extracted routed nets, with 5% kept for the
+# difference between the flow's extraction and sign-off's
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slew_after_route.tcl
+export ROUTED_SLEW_MARGIN    = 5
+
 # PLACEMENT
 # Timing-driven placement weights nets by slack but keeps none of the buffers that its repair
 # passes plan while the cells are still heaped: at 60 ps they added 40,408 buffers to the

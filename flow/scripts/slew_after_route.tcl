@@ -1,0 +1,64 @@
+# SLEW REPAIR ON THE ROUTED NETS
+# Through the crowded spine the router takes some long nets up and down between M2 and M7, and
+# their vias and low layers load them far beyond what the global routes showed: the release
+# layout's top read 25 pins over the 60 ps limit at SS in sign-off, up to 94 ps at
+# u_soft_buffer.g_write[0].word[92]$_DFF_P_/D behind a 68 um net of a BUFx16f (run r9). Once
+# detailed routing has ended, the nets are extracted, the limits are repaired on the extracted
+# parasitics, the new and moved cells are legalized, and only their nets are routed again.
+set_dont_use $::env(DONT_USE_CELLS)
+define_process_corner -ext_model_index 0 X
+
+# The timer reads the extracted parasitics back from SPEF, at each corner
+proc routed_slew_misses { } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+  return [sta::max_slew_violation_count]
+}
+
+set misses [routed_slew_misses]
+utl::info FLW 790 "$misses pins over their slew limit once routed"
+if { $misses > 0 } {
+  report_check_types -max_slew -violators
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  repair_design -verbose -slew_margin $::env(ROUTED_SLEW_MARGIN)
+  detailed_placement
+
+  # The nets of every cell that is new, resized or moved lose their wires and are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name]
+         && [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 791 "[dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+
+  set misses [routed_slew_misses]
+  utl::info FLW 792 "$misses pins over their slew limit after the repair"
+  report_check_types -max_slew -violators
+}
