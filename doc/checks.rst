@@ -51,6 +51,14 @@ fails as well, so a missing file never reads as a pass.
      - ``scripts/scan_shift_sim.py``
      - stitched netlist and chain list
      - every chain shifts
+   * - barred cells
+     - ``scripts/check_barred.py``
+     - placed and routed DEF of each level (``make layout``)
+     - no master of the platform's barred kinds (``*x1p*``, ``*xp*``, DFFHQx4)
+   * - partition views
+     - ``scripts/check_views.sh``
+     - each corner's Liberty view, insertion file and LEF, after its session
+     - present, not empty, newer than the source database
 
 The timing scripts run in OpenSTA (``sta``) from the project root, because the SDC files source
 their neighbours by relative paths. The utilization script runs in OpenROAD. Settings reach these
@@ -332,3 +340,23 @@ flat clock and timing checks and the IR sum cannot run yet.
      - no report with the ir check yet
      -
      - fail
+
+Barred cells
+------------
+
+``scripts/check_barred.py --barred 'PATTERNS' DEF ...`` reads the COMPONENTS of each DEF and fails
+on any component whose master matches one of the patterns (shell-style, the list that the flow
+include names as ``BARRED_CELLS``), and on a DEF that it cannot read or that holds no component.
+Tap, fill and decap cells are left out. ``make layout`` runs it on both levels' placed and routed
+layouts. The self-test case ``barred_cells`` gives it a layout with a barred master
+(``tests/cases/barred_cells/sized_down.def``) and expects the failure.
+
+Partition views
+---------------
+
+``scripts/check_views.sh RESULTS_DIR SOURCE_STAGE CORNER`` runs after each partition view session.
+It fails unless the corner's Liberty view and the LEF (and, from a routed source, the insertion
+file) exist, are not empty and are newer than the database that they were written from. The view
+targets remove these files before each session, so a session that crashes leaves nothing for the
+top to read. The self-test case ``stale_views`` gives it a view older than its database and expects
+the failure; run views_b (runs/views_b.rst) breaks a real session.

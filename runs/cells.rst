@@ -13,6 +13,113 @@ register or number. Given the partition's DEF and the top's, the script adds a c
 block with each partition counted by its own cells. It fails on a DEF it cannot read and on any
 cell that fits no class.
 
+Release 1.1 against 1.0
+-----------------------
+
+The 1.0 columns are the layouts of run clean_a, built again from commit dfaf71e (run power_a);
+the 1.1 columns are run r10, the layout that ``make layout`` builds at this release and that the
+release run clean_b repeats (runs/cells_b.rst has the trials that led to it). Placed is the
+layout of detailed placement; the block counts each partition copy with its own cells. Other
+flops, clock gates and tie cells are as in 1.0 (3, 660 and 596 in the block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.0 partition placed / routed
+     - 1.1 partition placed / routed
+     - 1.0 top placed / routed
+     - 1.1 top placed / routed
+     - 1.0 block placed / routed
+     - 1.1 block placed / routed
+   * - functional logic
+     - 43,169 / 43,169
+     - 44,004 / 44,004
+     - 17,139 / 16,861
+     - 17,847 / 17,770
+     - 189,815 / 189,537
+     - 193,863 / 193,786
+   * - scan flops
+     - 15,598 / 15,598
+     - 15,598 / 15,598
+     - 16,266 / 16,266
+     - 16,266 / 16,266
+     - 78,658 / 78,658
+     - 78,658 / 78,658
+   * - clock tree buffers and inverters
+     - 0 / 931
+     - 0 / 883
+     - 0 / 1,146
+     - 0 / 937
+     - 0 / 4,870
+     - 0 / 4,469
+   * - port buffers (with scan ports)
+     - 566 / 566
+     - 725 / 725
+     - 1,199 / 1,199
+     - 1,244 / 1,244
+     - 3,463 / 3,463
+     - 4,144 / 4,144
+   * - placement and setup buffers
+     - 40,408 / 40,408
+     - 0 / 0
+     - 40,183 / 66,717
+     - 0 / 0
+     - 201,815 / 228,349
+     - 0 / 0
+   * - slew, load and fanout repair
+     - 2,122 / 2,890
+     - 18,648 / 19,462
+     - 7,675 / 6,394
+     - 23,395 / 28,732
+     - 16,163 / 17,954
+     - 97,987 / 106,580
+   * - logic rebuilt by setup repair
+     - 0 / 0
+     - 0 / 0
+     - 1,225 / 1,465
+     - 212 / 372
+     - 1,225 / 1,465
+     - 212 / 372
+   * - hold cells
+     - 0 / 6,930
+     - 0 / 4,041
+     - 9 / 10,359
+     - 2 / 11,471
+     - 9 / 38,079
+     - 2 / 27,635
+   * - **netlist cells**
+     - **102,155 / 110,784**
+     - **79,267 / 85,005**
+     - **83,787 / 120,498**
+     - **59,057 / 76,883**
+     - **492,407 / 563,634**
+     - **376,125 / 416,903**
+
+The block as placed falls from 492,407 to 376,125 cells (-23.6%, against the target of at most
+418,500), and as routed from 563,634 to 416,903 (-26.0%). By cause:
+
+- Placement buffers (201,815 in the block as placed): global placement's first repair, at an
+  overflow of about 0.35, kept every buffer it added. None of it is kept now
+  (``GPL_KEEP_OVERFLOW = 0``); the resize stage buffers the spread placement for the limits, and
+  setup repair follows, sizing first (trial pN). The slew class grows by 81,824 in the block, and
+  the two classes together fall by 120,000. The full adders' outputs were confirmed as a cause
+  (12,873 buffers in 1.0), but the adders of simpler cells without FAx1 were slower and needed
+  more setup buffers (trials pF, pO), so synthesis still maps them to FAx1.
+- Register outputs: the drive that synthesis chose was tried (flops with two loads or more at x2,
+  trials pI and pQ) and moved the count by about 1,000 at a cost of setup; the buffers on
+  register outputs were the early repair's and went with it. The x4 scan flops, to which setup
+  repair had moved 10,897 flops, are kept out of repair for power.
+- Hold cells on shift paths: the partition's chains are stitched again by clock leaf behind a
+  firm tree (trials pT, pU), and the partition's hold cells fall from 6,930 to 4,041. The top's
+  rise from 10,359 to 11,471: its repair behind the tree no longer buffers (trial tC), and its
+  hold repair takes more cells on the new placement.
+- Hold cells behind the partition's input ports (2,166 a partition in 1.0) were not taken on in
+  this release, and were not counted again: the partition's minimum input budget still counts
+  from 0 ps, and no budget derived from the top's launch at FF was written.
+- The top's 2,271 barred cells are gone: the dont-use list is set ahead of the floorplan stage's
+  setup repair, and the placed and routed checks fail on any barred master.
+
 Counts on route_part_e and route_top_c
 --------------------------------------
 

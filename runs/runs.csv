@@ -59,3 +59,39 @@ clean_a,2026-12-25,ce_top,sign-off,120498,22.5,0,8.7,0,0,207865,"same run (route
 clean_a,2026-12-25,ce_top,project checks,,16.8,0,7.7,,,,"same run: flat timing, clocks (585.8 ps, skew 85.9 ps, slew 43.0 ps), SLVT, utilization, spread IR 1.20%/1.16%, IR sum 1.56%/1.52%, four-state, scan shift of 40 chains, trunk layers and hand-off all pass"
 signoff_top_e,2026-12-25,ce_top,sign-off,120498,22.5,0,8.7,0,0,207865,"full sign-off of route_top_h at da1c483 with its figures recorded: SIGNOFF OPEN, 29 checks pass, ir open on the tool row"
 clocks_top_d,2026-12-25,ce_top,flat clock mean,,,,,,,,"mean clock arrival midway between early and late, the port budgets' reference, over the 78,717 core_clk sinks of the clean_a layouts (route_top_h, route_part_e), functional mode, by the sign-off helper's own function: 476.8 ps SS, 359.8 ps TT, 293.0 ps FF"
+pA,2026-12-25,ce_part,placement,102155,22.0,,,,,,"route_part_e's settings again, for the 1.1 trials (runs/cells_b.rst)"
+pB,2026-12-25,ce_part,placement,100552,-11.5,,,,,,"GPL_KEEP_OVERFLOW = 0.2: first repair pass of global placement not kept"
+pC,2026-12-25,ce_part,placement,101518,8.7,,,,,,"set_opt_config -spend_slack 1 before global placement"
+pD,2026-12-25,ce_part,placement,101934,33.3,,,,,,"set_opt_config -area_per_period 0.5"
+pE,2026-12-25,ce_part,placement,102113,27.3,,,,,,"set_opt_config -area_per_period 0.2"
+pF,2026-12-25,ce_part,placement,94707,14.6,,,,,,"FAx1 kept out of synthesis (68,051 cells synthesized); not kept"
+pI,2026-12-25,ce_part,placement,92123,16.0,,,,,,"as pF, flops with two loads or more at x2; not kept"
+pJ,2026-12-25,ce_part,placement,101853,29.4,,,,,,"as pL on pF's netlist; not kept"
+pL,2026-12-25,ce_part,placement,94173,40.4,,,,,,"placement buffers removed by name before the resize stage, setup repair after it; not kept"
+pN,2026-12-25,ce_part,placement,79322,45.4,,,,,,"no repair kept in global placement, the resize stage buffers the spread placement, then setup repair by sizing; kept"
+pO,2026-12-25,ce_part,placement,98875,18.7,,,,,,"as pN on pF's netlist; not kept"
+pQ,2026-12-25,ce_part,placement,78347,13.3,,,,,,"as pN, flops with two loads or more at x2; not kept"
+r1,2026-12-25,ce_part,routed,87816,10.3,,6.7,,0,,"pN routed: 118.99 mW in sign-off's power check, x4 scan flops 10,897"
+pS,2026-12-25,ce_part,routed,86843,11.9,,6.8,,0,,"as pN, x4 scan flops kept out of repair: 114.70 mW; kept"
+pT,2026-12-25,ce_part,routed,84563,7.0,,9.1,,0,,"as pS, chains stitched again by clock leaf: 4,053 hold cells, clock slew 52.5 ps fails"
+pU,2026-12-25,ce_part,routed,84928,15.4,,7.7,,0,,"as pT, tree cells held in place: clock slew 39.2 ps, 115.04 mW; kept"
+pW,2026-12-25,ce_part,global route,,,,,,,,"as pU, RECOVER_POWER = 100: stopped at global route (STA-0103, power report without a scene)"
+pX,2026-12-25,ce_part,routed,84987,0.9,,8.5,,0,,"r4's partition with repair_timing -recover_power 100 after global route's repair: 114.99 mW against 115.04; not kept"
+tA,2026-12-25,ce_top,placement,83330,66.0,,,,,,"stock placement against route_part_e's views"
+tB,2026-12-25,ce_top,placement,64238,75.1,,,,,,"pN's placement arrangement at the top"
+r2,2026-12-25,ce_top,routed,91853,,,,,0,,"repair behind the tree buffered 15,512 cells for 14 endpoints"
+tC,2026-12-25,ce_top,routed,75609,5.3,,9.3,,0,,"repair behind the tree without the buffer move; sign-off's electrical check failed on 36 pins up to 151 ps"
+r3,2026-12-25,ce_part,routed,85005,15.8,,7.7,,0,,"slew repair after global route's timing repair"
+r3,2026-12-25,ce_top,routed,,5.3,,10.5,,0,,"same; clock slew 54.6 ps at clkbuf_leaf_105_core_clk/A fails"
+r4,2026-12-25,ce_top,routed,,5.3,,10.5,,0,,"r3 with a load ratio of 0.5 for the tree: the same tree and the same 54.6 ps; reverted"
+r5,2026-12-25,ce_top,routed,,5.6,,10.5,,0,,"clock nets driven to 45 ps on the global routes: 45.1 ps once routed"
+r6,2026-12-25,ce_top,routed,,4.6,,10.6,,0,,"clock nets driven to 41 ps on the global routes: 41.6 ps once routed, against r4's partition views"
+r7,2026-12-25,ce_top,routed,,-1.5,,9.3,,0,,"41 ps at both levels: top placed 66,415 cells and missed setup on s_axis_tuser[0] to u_in_parser.port_grid_count[7]"
+r8,2026-12-25,ce_top,routed,,-1.5,,9.3,,0,,"as r7 with a timing repair after the clock drive: 1,283 more hold cells and 842 more buffers; taken out"
+r9,2026-12-25,ce_top,routed,76840,6.8,,10.6,,0,,"partition driven to 45 ps, top to 41 ps: clock slew 41.6 ps; sign-off's electrical check failed on 25 pins up to 94.1 ps"
+r10,2026-12-25,ce_part,routed,85005,15.8,,7.7,,0,,"slew repair on the extracted routed nets finds no pin over; the release layout"
+r10,2026-12-25,ce_top,routed,76883,6.9,,10.6,,0,,"slew repair on the extracted routed nets: 43 buffers, 123 nets routed again, no pin over; clock slew 41.5 ps; the release layout"
+power_a,2026-12-25,ce_part,sign-off power,110784,,,,,,,"1.0 (dfaf71e) rebuilt, signoff --only power: 117.05 mW"
+power_a,2026-12-25,ce_top,sign-off power,120498,,,,,,,"same, the top's own power: 43.86 mW"
+rec_part,2026-12-25,ce_part,sign-off (part),85005,20.1,0,7.6,,,39830,"r10's partition, signoff --only with --record: 11 checks pass, power 115.05 mW, cell area 13,619 um2"
+views_b,2026-12-25,ce_part,views,,,,,,,,"a view session broken on purpose (runs/views_b.rst): the session fails, its views are gone and check_views.sh fails"
