@@ -99,9 +99,9 @@ Findings on the plan
        skew budget, so every pipeline was about 14% short of stages.
      - About 600 ps a stage inside a partition and 520 ps across its boundary, derived in the plan. Pipeline
        neighbours sit under one H-tree branch.
-     - Sign-off slack at SS and FF with OCV and aging on the clock paths, +21.5 ps in the partition and
-       +22.5 ps at the top, and flat timing across the hierarchy, +16.8 ps setup at SS and +7.7 ps hold at
-       FF (run clean_a)
+     - Sign-off slack at SS and FF with OCV and aging on the clock paths, +20.1 ps in the partition and
+       +13.4 ps at the top, and flat timing across the hierarchy, +6.9 ps setup at SS and
+       +7.7 ps hold at FF (run clean_b)
    * - DR10
      - high
      - The SRAMs alone draw 1.44 W/mm^2 in a partition. At about 2.2 W/mm^2 with one source point per 50 um
@@ -109,16 +109,16 @@ Findings on the plan
      - Split as 0.5% in a partition and 2.5% at the top. The top has 2 um M8 straps alternating every
        6.25 um and three 2 um M9 straps of each net under each bump column, and the sources are points on
        all three straps under each 16 um pad.
-     - Partition 0.36%. Top 1.20% on VDD and 1.16% on VSS by the spread analysis, and the sum 1.56% and
-       1.52% (run clean_a). Sign-off's own ir check on the top reads 4.23%, because it joins each
-       partition's current to its pin midpoints, and stays listed as a fault of the tool.
+     - Partition 0.37%. Top 1.23% on VDD, 1.25% on VSS by the spread analysis, and the sum 1.60% on VDD, 1.60% on VSS (run clean_b).
+       Sign-off's own ir check on the top reads 4.15% on VDD and 4.02% on VSS, because it joins each partition's
+       current to its pin midpoints, and stays listed as a fault of the tool.
    * - DR11
      - medium
      - The recursion as first written put four dependent multiplies in the P loop, which needs 19 stages
        against the 16-cycle bound.
      - Rewritten with R = 1/D, so the loop holds one reciprocal and two multiplies, 13 stages.
      - tests/unit/kalman_engine (a tap steps every 16 cycles, fixed latency of both pipelines), and the
-       placed partition at SS, +22.0 ps with the engine inside (run route_part_e)
+       placed partition at SS, +13.9 ps with the engine inside (run r10)
    * - DR12
      - medium
      - In the MX and R180 copies, M4 pins need the copy's top edge at 24 nm modulo 48 nm and M6 pins at 32 nm
@@ -215,7 +215,7 @@ plan was worked through again for the cases that this changes, and two faults co
      - The locked goal is now at most 2117 cycles, the two-lane figure (5% over the 2016-cycle lane phase),
        since the requirements let throughput scale with lanes. The bench run meets it.
      - ``+test=workload`` with ``bench_tile_cycles`` = 2010, and sign-off's goals check against 2117
-       (run clean_a)
+       (run clean_b)
    * - DR16
      - medium
      - The die was derived from 62,000 cells a partition at 0.13 um^2 each. At ``LANES`` = 2 a partition
@@ -225,7 +225,7 @@ plan was worked through again for the cases that this changes, and two faults co
        allowance for repair. The plan derives the partition of 214.11 x 190.08 um and the die of
        522.3 x 401.8 um from it.
      - Placement at ``LANES`` = 2 (run place_lanes2), and the utilization check at the routed layout,
-       59.5% (run route_part_e)
+       56.7% (run clean_b; 59.5% in 1.0, with more repair cells)
 
 Open items
 ----------

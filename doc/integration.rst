@@ -8,9 +8,14 @@ The ports and the protocol are given in the interface specification, and the bud
 below are derived in the plan. These notes list what the block assumes of the chip around it and what is
 handed over.
 
-The figures come from the layouts of runs route_part_e and route_top_h and from ``make signoff`` on them
-(run clean_a), unless another run is named. The block is not signed off, on one item of the sign-off
-tool, which is listed at the end.
+These notes describe release 1.1. The figures come from the layouts of run r10 and from ``make signoff``
+on a fresh clone (run clean_b), unless another run is named. The block is not signed off, on one item of the sign-off tool, which is listed at the end with the missed power target.
+
+Release 1.1 changes no port, pin, budget, outline or view kind against 1.0. The block holds fewer
+cells (85,005 a partition and 76,883 in the top, routed, against 110,784 and 120,498) and draws
+502.9 mW at full rate on the locked workload (1.0: 512.1 mW), a partition 115.1 mW (1.0:
+117.1 mW). The partition's input budgets are unchanged: the minimum input delay of its ports still
+counts from 0 ps.
 
 Throughput
 ----------
@@ -170,17 +175,17 @@ The 3% static drop is shared between the levels, because their drops add.
      - run
    * - ``ce_part``
      - 0.5%
-     - 0.36% on VDD and VSS
-     - clean_a
+     - 0.37% on VDD, 0.36% on VSS
+     - clean_b
    * - ``ce_top``
      - 2.5%
-     - 1.20% on VDD, 1.16% on VSS with each partition's current spread over its pins; sign-off's own
-       check reads 4.23% and 4.09% (open, see below)
-     - clean_a
+     - 1.23% on VDD, 1.25% on VSS with each partition's current spread over its pins; sign-off's own
+       check reads 4.15% on VDD and 4.02% on VSS (open, see below)
+     - clean_b
    * - sum
      - 3%
-     - 1.56% on VDD, 1.52% on VSS
-     - clean_a
+     - 1.60% on VDD, 1.60% on VSS
+     - clean_b
 
 Sign-off's ir check joins each partition's whole current to the midpoint of each of its pin rectangles,
 so the current runs along the partition's own M6 pins to its centre line. No grid above M6 can carry that
@@ -270,17 +275,17 @@ Clock trunk layers
 ``make clock-layers`` and ``make handoff`` report the clock wire of each routed level by layer, split into
 trunk (from the clock pin down to the last buffer level and into the clock gates) and leaf (the nets that
 reach registers and SRAMs). The report fails when a trunk net has wire below M5 other than the short pieces
-that enter its pins, which must lie within 0.5 um of a pin of the net. The top (run clean_a), in um:
+that enter its pins, which must lie within 0.5 um of a pin of the net. The top (run clean_b), in um:
 
 .. code-block:: text
 
    class    nets        M1       M2       M3       M4       M5       M6       M7
-   trunk     469       0.0     19.8      8.7     33.0   1683.5   7067.4   4945.6
-   leaf      763       0.0   6310.1  14217.6   9510.5      0.0      0.0      0.0
-   trunk wire below M5 within 0.50 um of a pin: 61.51 um in 4206 pieces
+   trunk     356       0.0     15.4      7.1     29.2   1121.3   6241.6   4616.4
+   leaf      667       0.0   3612.9  14996.0  11912.0      0.0      0.0      0.0
+   trunk wire below M5 within 0.50 um of a pin: 51.75 um in 3418 pieces
    CLOCK LAYERS PASS: every trunk net lies on M5-M7 but for ways into its pins
 
-The partition (run clean_a) has 4005.1 um of trunk on M5 and 4434.0 um on M6, and 58.7 um below M5,
+The partition (run clean_b) has 3645.2 um of trunk on M5 and 4235.0 um on M6, and 57.9 um below M5,
 all of it within 0.5 um of a pin.
 
 .. figure:: images/ce_top_clock_trunk.png
@@ -323,7 +328,9 @@ at its end.
      - abstract with pins and blockages
      - ``make layout`` (``ce_part``), ``make handoff`` (``ce_top``)
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing models at SS, TT and FF, one corner a model
+     - timing models at SS, TT and FF, one corner a model, each written in a session of its own;
+       the partition's are removed before each session and checked afterwards to exist and be newer
+       than the routed database (``scripts/check_views.sh``, run views_b)
      - ``make layout`` (``ce_part``), ``make handoff`` (``ce_top``)
    * - ``LEVEL.v``
      - routed netlist, the top's with ``ce_part`` as a module
@@ -392,9 +399,14 @@ Each item stands in signoff/pending under the key given.
      - run
    * - ``ce_top:ir``
      - static IR drop of the top against its 2.5% share, by sign-off's own check, a fault of the tool
-     - 4.23% on VDD, 4.09% on VSS at the partitions' centres; 1.20% and 1.16% by the spread analysis
+     - 4.15% on VDD and 4.02% on VSS at the partitions' centres; 1.23% on VDD, 1.25% on VSS by the spread analysis
        that stands in
-     - clean_a
+     - clean_b
+   * - ``ce_block:power_target``
+     - the release 1.1 target of at most 486.5 mW for the block at full rate, the project's own row
+     - 502.9 mW
+     - clean_b
 
 Sign-off's ir check joins each partition's current to the midpoints of its pin rectangles (section Power
-and bumps). Nothing else is open.
+and bumps). The power target is missed by 16.4 mW (3.4%); it fell 1.8% against 1.0; 72% of a partition's power is in its SRAMs,
+which layout cannot change (release notes, Open items). Nothing else is open.

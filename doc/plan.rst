@@ -327,9 +327,13 @@ than the 27,027 um^2 (175 x 154.44 um) derived from the cell estimate.
 Partition core
 ~~~~~~~~~~~~~~
 
-Repair adds far more than that. Placement buffers for the 60 ps transition limit, the clock tree and hold
-cells take the routed partition to 110,784 netlist cells and the routed top to 98,186, which is 541,322 for
-the block (route_part_e and route_top_c, run record Cells by class). The floorplan therefore sizes the core
+Repair adds far more than that. In release 1.0, placement buffers for the 60 ps transition limit, the clock
+tree and hold cells took the routed partition to 110,784 netlist cells and the routed top to 120,498, which
+is 563,634 for the block (run clean_a, run record Cells by class). In release 1.1 global placement keeps none
+of its early repair and setup repair sizes before it buffers, and the routed partition holds 85,005 netlist
+cells, the routed top 76,883 and the block 416,903 (376,125 as placed, run clean_b). The core was kept as
+1.0 sized it: the cell area fell from 14,724 to 13,619 um^2 in the partition, which leaves more room for
+decaps within the 62% target. The floorplan therefore sizes the core
 from the synthesized netlist, with every flop counted as its scan flop and an allowance g for the cell area
 that repair adds by the routed layout:
 
@@ -450,8 +454,8 @@ Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 LVT is used first, for flops, clock buffers and logic alike. Repair may use RVT and SLVT, and SLVT stays at or
-below 25% of the cells at each level. The routed partition has 14.2% SLVT cells and the routed top 5.0%
-(run clean_a).
+below 25% of the cells at each level. The routed partition has 13.57% SLVT cells and the routed
+top 2.98% (run clean_b; 14.2% and 5.0% in 1.0, run clean_a).
 
 Timing results
 ~~~~~~~~~~~~~~
@@ -467,25 +471,29 @@ Setup is read at SS and hold at FF, with extracted parasitics and the derates ab
      - hold WNS
      - run
    * - partition sign-off
-     - route_part_e
-     - +21.5 ps
-     - +7.8 ps
-     - clean_a
+     - r10
+     - +20.1 ps
+     - +7.6 ps
+     - clean_b
    * - top sign-off, partitions as timing views
-     - route_top_h
-     - +22.5 ps
-     - +8.7 ps
-     - clean_a
+     - r10
+     - +13.4 ps
+     - +10.2 ps
+     - clean_b
    * - top, the flow's final report
-     - route_top_h
-     - +19.5 ps
-     - +8.8 ps
-     - route_top_h
+     - r10
+     - +6.9 ps
+     - +10.6 ps
+     - clean_b
    * - flat over the four partitions, both modes
-     - route_top_h, route_part_e
-     - +16.8 ps
+     - r10
+     - +6.9 ps
      - +7.7 ps
-     - clean_a
+     - clean_b
+
+In release 1.0 (run clean_a, layouts route_part_e and route_top_h) these were +21.5 and +7.8 ps,
++22.5 and +8.7 ps, +19.5 and +8.8 ps, and +16.8 and +7.7 ps. Release 1.1 spends setup slack on fewer
+cells: setup repair sizes where 1.0 buffered, and the top's repair behind the tree no longer buffers.
 
 The flat setup margin lies at SS in functional mode, on paths from ``s_axis_tuser`` into the parser's
 grid count and from ``m_axis_tready`` into the output merge, which count from the mean arrival. On route_top_c
@@ -520,8 +528,8 @@ trunk nets to other tracks through short M4 jogs beside crowded pins.
 =======================  =======  =======  =======  =============
 trunk wire (um)          M5       M6       M7       run
 =======================  =======  =======  =======  =============
-``ce_top``               1,683.5  7,067.4  4,945.6  clean_a
-``ce_part``              4,005.1  4,434.0           clean_a
+``ce_top``               1,121.3  6,241.6  4,616.4  clean_b
+``ce_part``              3,645.2  4,235.0           clean_b
 =======================  =======  =======  =======  =============
 
 Below M5 the trunk has 61.5 um at the top and 58.7 um in a partition, all of it within 0.5 um of a pin. The
@@ -541,23 +549,28 @@ and route_part_e.
 =========================================  ========  ======  =========================  =============
 budget                                     owner     ps      as built                   run
 =========================================  ========  ======  =========================  =============
-pin to partition clock pin                 top       200     176.6 to 177.1             route_top_h
-partition clock pin to any sink            ce_part   400     343.8 to 394.5             clean_a
+pin to partition clock pin                 top       200     172.4 to 173.6             r10
+partition clock pin to any sink            ce_part   400     342.2 to 392.0             clean_b
 margin                                               40
-insertion, at most                                   640     585.8, flat                clean_a
-skew among one partition's sinks           ce_part   60      50.7                       clean_a
+insertion, at most                                   640     587.7, flat                clean_b
+skew among one partition's sinks           ce_part   60      49.8                       clean_b
 clock pin arrival, copy to copy            top       20      0.5                        route_top_h
 top sinks against the partitions' mean     top       +-60    not measured on its own
-skew over the whole block, at most                   120     85.9, flat                 clean_a
+skew over the whole block, at most                   120     77.0, flat                 clean_b
 top port registers against their mean      top       +-45    not measured on its own
 =========================================  ========  ======  =========================  =============
 
 A partition's sinks then lie within 40 ps of the partitions' common mean, and the top's sinks within 60 ps of
-it, so the whole block stays inside 120 ps. The flat skew is 61.3 ps at TT and 49.4 ps at FF (run clean_a).
+it, so the whole block stays inside 120 ps. The flat skew is 56.6 ps at TT and 45.5 ps at FF (run clean_b; 61.3 and 49.4 ps in 1.0).
 
 Transition is at most 45 ps at every pin of the clock tree (buffers, gates and clock pins) at every corner and
-mode, and the tree is built to meet it at SS. The worst is 43.0 ps at SS, flat over both levels (run
-clean_a). Data transition is at most 60 ps.
+mode, and the tree is built to meet it at SS. The worst is 41.6 ps at SS, flat over both levels
+(run clean_b; 43.0 ps in 1.0). After global route's timing repair each clock net whose worst pin the
+global routes read over its target at SS gets the next larger clock buffer: 41 ps at the top, where
+routing added up to 3.7 ps to a trunk net on M7, and 45 ps in the partition, where routing came out
+below the global routes (runs/cells_b.rst, section Clock slew once routed). Data transition is at
+most 60 ps, repaired once more after global route's timing repair and again on the extracted routed
+nets.
 
 Other clocks
 ~~~~~~~~~~~~
@@ -728,8 +741,9 @@ to the partition pins and to the top's own cells). The partition's share is smal
 fed from the top's M7 straps all over its area, so its current travels only a short way down the stack.
 
 The analysis takes 3 mW per 256x64 and 2 mW per 256x32 at full rate, with the logic's power from the
-workload run on the routed netlist. A partition draws 117.1 mW (run signoff_part_c), about 2.9 W/mm^2 over
-its area, and the whole block 512.1 mW, of which the four partitions take 468 mW (run clean_a).
+workload run on the routed netlist. A partition draws 115.1 mW, about 2.8 W/mm^2 over its area, and the
+whole block 502.9 mW, of which the four partitions take 460.2 mW (run clean_b; in 1.0, 117.1 mW
+and 512.1 mW, run clean_a).
 
 Partition grid
 ~~~~~~~~~~~~~~

@@ -95,3 +95,7 @@ power_a,2026-12-25,ce_part,sign-off power,110784,,,,,,,"1.0 (dfaf71e) rebuilt, s
 power_a,2026-12-25,ce_top,sign-off power,120498,,,,,,,"same, the top's own power: 43.86 mW"
 rec_part,2026-12-25,ce_part,sign-off (part),85005,20.1,0,7.6,,,39830,"r10's partition, signoff --only with --record: 11 checks pass, power 115.05 mW, cell area 13,619 um2"
 views_b,2026-12-25,ce_part,views,,,,,,,,"a view session broken on purpose (runs/views_b.rst): the session fails, its views are gone and check_views.sh fails"
+rec_top,2026-12-25,ce_top,sign-off (part),76883,13.4,0,10.2,,,207865,"r10's top, signoff --only with --record: 8 checks pass, electrical among them; goals failed only because the bench was left out"
+checks_b,2026-12-25,ce_top,project checks,,6.9,0,7.7,,,,"project checks on r10 in the working tree: flat timing, clocks (587.7 ps, skew 77.0 ps, slew 41.6 ps), SLVT 13.57%/2.98%, utilization 56.7%, channels 10.82 um, spread IR 1.23%/1.25%, IR sum 1.60%/1.60%, four-state all pass"
+clean_b,2026-12-25,ce_part,sign-off,85005,20.1,0,7.6,0,0,39830,"make signoff on a fresh clone of 1f4f73d (r10): SIGNOFF PASS, 29 checks, power 115.05 mW"
+clean_b,2026-12-25,ce_top,sign-off,76883,13.4,0,10.2,0,0,207865,"same run: SIGNOFF OPEN, 29 checks pass, ir open (tool row) at 4.15% VDD and 4.02% VSS; block power 502.9 mW; record passes"
