@@ -537,7 +537,7 @@ trunk-layer report fails on any other trunk wire below M5.
 
 .. figure:: images/ce_top_clock_trunk.png
 
-   Clock trunk of ``ce_top`` by layer (run clean_a), with the partition and soft SRAM outlines.
+   Clock trunk of ``ce_top`` by layer (run clean_b), with the partition and soft SRAM outlines.
 
 Clock budgets
 ~~~~~~~~~~~~~
@@ -638,7 +638,7 @@ u_part3    SE        R180
 
 .. figure:: images/ce_top_routed.png
 
-   The routed top (run route_top_h) with the partitions' outlines and the spine between them.
+   The routed top (run r10) with the partitions' outlines and the spine between them.
 
 Die size
 ~~~~~~~~
@@ -693,7 +693,7 @@ Both SRAM rows sit on the 48 nm M4 track pitch, which puts the SRAM pins on trac
 
 .. figure:: images/ce_part_routed.png
 
-   The routed partition in the R0 orientation (run route_part_e), with the grid SRAMs along the north edge,
+   The routed partition in the R0 orientation (run r10), with the grid SRAMs along the north edge,
    the prior and state SRAMs along the south edge and the signal pins on the east edge.
 
 Pins

@@ -1,5 +1,111 @@
-Sodalite-CE release 1.0
-=======================
+Sodalite-CE release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the same design as 1.0, from the RTL frozen at commit 792ff80, on the same outline and
+under the same limits, with the testbench held to its locked copy. It takes out the cells and power that
+layout added in 1.0 at their causes and removes the defects of the 1.0 hand-off. Its figures come from
+``make signoff`` on a fresh clone of commit 1f4f73d with an empty build folder (run clean_b,
+runs/clean_b.rst).
+
+The block is not signed off: the partition gives SIGNOFF PASS, and the top passes every check but its static IR drop, which stays open because sign-off's ir check cannot judge a hardened partition's current (below). The cell target of release 1.1 is met; the power target is missed and stands in signoff/pending.
+
+Changes
+~~~~~~~
+
+- Placement: global placement keeps none of its early repair (``GPL_KEEP_OVERFLOW = 0``); the resize
+  stage buffers the spread placement for the limits and setup repair follows, sizing first
+  (``flow/scripts/setup_after_resize.tcl``). The x4 scan flops are kept out of repair.
+- Partition scan chains are stitched again by clock leaf behind a tree whose cells are held in place
+  (``SCAN_REORDER``, ``CTS_FIRM_TREE``). The top's repair behind its tree no longer buffers.
+- After global route's timing repair, a hook drives each clock net to its slew target on the global
+  routes and repairs the data slew limits once more (``flow/scripts/slew_after_repair.tcl``). After
+  detailed routing, a second hook repairs the limits on the extracted routed nets and routes only the
+  changed nets again (``flow/scripts/slew_after_route.tcl``).
+- The dont-use list is set in every step that sizes or inserts cells at both levels, and
+  ``make layout`` fails on any barred master in the placed or routed layouts.
+- Each partition view is removed before its session and must exist, newer than its database,
+  afterwards (run views_b shows the failure on a broken session).
+- The project checks after sign-off run side by side, and the timing checks run their corner and mode
+  sessions side by side.
+- The layout stages run on 8 threads.
+
+Results against 1.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (clean_a)
+     - 1.1 (clean_b)
+   * - cells of the block as placed (target at most 418,500)
+     - 492,407
+     - 376,125
+   * - cells of the block as routed
+     - 563,634
+     - 416,903
+   * - power at full rate, block (target at most 486.5 mW)
+     - 512.1 mW
+     - 502.9 mW
+   * - power at full rate, partition
+     - 117.05 mW
+     - 115.05 mW
+   * - setup and hold, sign-off, partition
+     - +21.5 ps, +7.8 ps
+     - +20.1 ps, +7.6 ps
+   * - setup and hold, sign-off, top
+     - +22.5 ps, +8.7 ps
+     - +13.4 ps, +10.2 ps
+   * - flat timing over the hierarchy, setup at SS and hold at FF
+     - +16.8 ps, +7.7 ps
+     - +6.9 ps, +7.7 ps
+   * - clock insertion, skew and slew, flat
+     - 585.8 ps, 85.9 ps, 43.0 ps
+     - 587.7 ps, 77.0 ps, 41.6 ps
+   * - cells of barred kinds at the top
+     - 2,271
+     - none
+   * - ``make signoff`` on a fresh clone
+     - 4 h 16 min (on a 15-core machine, as tried after release)
+     - 2 h 52 min
+   * - sign-off's DRC windows checked, partition and top
+     - 88 of 440, 435 of 2,173
+     - 88 of 440, 435 of 2,173
+
+The power split from sign-off's power check (TT, locked workload, mW) is in runs/clean_b.rst,
+section Power.
+
+Open items
+~~~~~~~~~~
+
+- ``ce_top:ir`` stays in signoff/pending with a reason that starts with ``tool:``, tried again at this release:
+  sign-off's ir check reads 4.15% on VDD and 4.02% on VSS against 2.5%, with each partition's whole current
+  joined to the midpoints of its M6 pin rectangles (runs/ir_top.rst). ``scripts/ir_spread.py`` stands in.
+- ``ce_block:power_target``, the project's own row: the block draws 502.9 mW against the target of at most
+  486.5 mW. 70% of it is in the SRAMs; the three attempts and what limits them are in runs/cells_b.rst and
+  runs/clean_b.rst.
+- Not done in this release: the partition's minimum input budget derived from the top's launch at FF, which
+  the 1.0 record named as the cause of about 2,166 hold cells a partition; its ports still count from 0 ps.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Margins are thin: the top's flow setup is +6.9 ps and flat setup +6.9 ps; hold is +7.6 to +10.6 ps at both
+  levels and flat hold +7.7 ps; the worst clock slew is 41.6 ps against 45 ps, and the worst data slew
+  57.0 ps against 60 ps.
+- The top's hold cells rose from 10,359 to 11,471, and its slew buffers from 6,394 to 28,732 routed.
+- The clock drive after global route leaves 14 top nets whose drivers are already BUFx24 above its 41 ps
+  target on the global routes (up to 46.3 ps there, at most 41.6 ps once routed).
+- The block's cells as placed (376,125) are still a third over the 280,000 estimate.
+- Sign-off's DRC samples windows: 88 of 440 in the partition and 435 of 2,173 at the top.
+- The top's IR analyses take the partitions as current sinks at their pins, and the partition's own drop
+  comes from its own run.
+
+Release 1.0
+-----------
 
 Release 1.0 is the uplink channel re-estimator ``ce_top`` with four copies of the hardened partition
 ``ce_part``, 60 SRAMs in all, at 1105.92 MHz in ASAP7 under the long-life limits. It is built with two
@@ -13,7 +119,7 @@ The block is not signed off. The partition gives SIGNOFF PASS. The top passes ev
 its static IR drop, which stays open as a fault of the tool, and every project check passes.
 
 Sign-off status
----------------
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +139,7 @@ Sign-off status
      - signoff_top_e
 
 Open item
----------
+~~~~~~~~~
 
 ``ce_top:ir`` stands in signoff/pending with a reason that starts with ``tool:``. Sign-off's ir check
 joins each partition's whole current to the midpoint of each of its M6 supply pin rectangles, so the
@@ -44,7 +150,7 @@ runs the same analysis with the partition's pins cut at the top's M7 pitch, so t
 share, and reads 1.20% and 1.16%. With the partition's own 0.36% the sum is 1.56% and 1.52% against 3%.
 
 Results
--------
+~~~~~~~
 
 Figures are at SS for setup, insertion, skew and slew, and at FF for hold. All come from run clean_a, and
 the sign-off figures are also in runs/signoff.csv.
@@ -118,7 +224,7 @@ Coverage, mutants, equivalence, gate-level simulation, crossings, LVS and the go
 The routed netlists are also proved equal to the RTL by the project's own check in CI.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` collects the views of both levels from the routed layouts into
 ``build/handoff/ce_part/`` and ``build/handoff/ce_top/``, with the kit-derivation script beside them. It
@@ -129,7 +235,7 @@ picture and the kit grade. The integration notes, section Hand-off files, say wh
 one. No view is committed.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Margins are thin: hold is +7.7 to +8.8 ps at both levels, and the worst clock slew is 43.0 ps
   against 45 ps.
@@ -141,7 +247,7 @@ Known weaknesses
   drop comes from its own run.
 
 Estimates
----------
+~~~~~~~~~
 
 - The SRAMs have a typical Liberty view only, so arcs through them in the slow and fast models, and slack
   on paths that start or end at an SRAM, are estimates.
