@@ -12,14 +12,26 @@ module sram_256x32 (
 );
 
   logic       chip_enable;
+  logic       macro_clk;
   logic [7:0] addr;
 
   // The macro is held off while scan shifts, so random chain data never writes it.
   assign chip_enable = (rd_en | wr_en) & ~scan_en;
   assign addr        = wr_en ? wr_addr : rd_addr;
 
+  // MACRO CLOCK GATE
+  // The macro's clock runs only in the cycles that request it: an idle macro sees no clock edge,
+  // whose energy its views charge whether it is enabled or not. Neither reset nor test mode opens
+  // this gate, and scan shift holds it shut, so the chains never clock the macro.
+  ICGx1_ASAP7_75t_L u_clock_gate (
+    .CLK  (clk),
+    .ENA  (chip_enable),
+    .SE   (1'b0),
+    .GCLK (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (wr_en),
     .addr_in (addr),
