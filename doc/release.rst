@@ -4,7 +4,7 @@ Sodalite-CE release notes
 Release 1.1
 -----------
 
-Release 1.1 is the same design as 1.0, from the RTL frozen at commit 792ff80, on the same outline and
+Release 1.1 is commit 8c2b57a. It is the same design as 1.0, from the RTL frozen at commit 792ff80, on the same outline and
 under the same limits, with the testbench held to its locked copy. It takes out the cells and power that
 layout added in 1.0 at their causes and removes the defects of the 1.0 hand-off. Its figures come from
 ``make signoff`` on a fresh clone of commit 1f4f73d with an empty build folder (run clean_b,
@@ -107,7 +107,7 @@ Known weaknesses
 Release 1.0
 -----------
 
-Release 1.0 is the uplink channel re-estimator ``ce_top`` with four copies of the hardened partition
+Release 1.0 is commit dfaf71e, the uplink channel re-estimator ``ce_top`` with four copies of the hardened partition
 ``ce_part``, 60 SRAMs in all, at 1105.92 MHz in ASAP7 under the long-life limits. It is built with two
 estimation lanes a partition (``LANES`` = 2) from the RTL frozen at commit 792ff80. Its layouts are those
 that ``make layout`` builds, the partition of run route_part_e and the top of run route_top_h, and its

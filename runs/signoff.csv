@@ -21,7 +21,7 @@ ce_top,exceptions,13
 ce_top,hold_slack_ns,0.010207
 ce_top,max_delays_ns,10.9042
 ce_top,period_ns,0.9042
-ce_top,power_mw,512.068
+ce_top,power_mw,502.928
 ce_top,setup_slack_ns,0.01337
 ce_top,synth_cells,34377
 ce_top,timed_endpoints,70768

@@ -6,7 +6,7 @@ means, and runs a scalar Kalman filter and an RTS smoother over the 14 symbols o
 ASAP7 at 1105.92 MHz under the long-life limits, as a top `ce_top` around four copies of one hardened
 partition `ce_part`, with 60 SRAMs in all.
 
-This is release 1.1 (tag `v1.1`, release notes in doc/release.rst). The RTL is frozen at commit 792ff80
+This is release 1.1, commit 8c2b57a (release notes in doc/release.rst, where release 1.0 is commit dfaf71e). The RTL is frozen at commit 792ff80
 (doc/plan.rst, RTL freeze), and the testbench is held to its locked copy. Release 1.1 takes the cells and
 power that layout added in 1.0 out at their causes, on the same outline, RTL and limits, and removes the
 defects of the 1.0 hand-off: the top's 2,271 cells of barred kinds, partition views that a crashed session
