@@ -30,6 +30,11 @@ unit-test:
 bench:
 	BUILD_DIR=build/bench tests/bench/run.sh
 
+# SRAM CLOCK GATES
+.PHONY: gating-test
+gating-test:
+	BUILD_DIR=build/gating tests/gating/run.sh
+
 # SIGN-OFF: LOCK, DESIGN, BENCH AND MUTANTS
 lock-design-bench:
 	for level in $(LEVELS); do \
@@ -100,7 +105,7 @@ check-scan:
 CHECKS_AFTER_SIGNOFF = check-vt check-utilization check-ir check-fourstate check-clocks-part check-clocks-top check-flat
 checks: $(CHECKS_AFTER_SIGNOFF) check-scan
 
-test: model-test unit-test lock-design-bench check-selftest check-fourstate-rtl
+test: model-test unit-test lock-design-bench check-selftest check-fourstate-rtl gating-test
 
 # ROUTED LEVELS
 # Router violations and routed setup and hold against signoff/pending

@@ -59,6 +59,10 @@ fails as well, so a missing file never reads as a pass.
      - ``scripts/check_views.sh``
      - each corner's Liberty view, insertion file and LEF, after its session
      - present, not empty, newer than the source database
+   * - SRAM clock gates
+     - ``tests/gating/run.sh``
+     - RTL in the system testbench and the partition unit bench
+     - one macro clock edge in each requested cycle, none in any other
 
 The timing scripts run in OpenSTA (``sta``) from the project root, because the SDC files source
 their neighbours by relative paths. The utilization script runs in OpenROAD. Settings reach these
@@ -360,3 +364,64 @@ file) exist, are not empty and are newer than the database that they were writte
 targets remove these files before each session, so a session that crashes leaves nothing for the
 top to read. The self-test case ``stale_views`` gives it a view older than its database and expects
 the failure; run views_b (runs/views_b.rst) breaks a real session.
+
+SRAM clock gates
+----------------
+
+Each SRAM wrapper clocks its macro through a kit clock gate (``u_clock_gate``) whose enable is the
+wrapper's request, ``(rd_en | wr_en) & ~scan_en``, with ``SE`` tied low (Sodalite-CE interface, section
+SRAM clocks). ``tests/gating/run.sh`` binds the checker ``tests/gating/sram_clock_check.sv`` to every
+instance of ``sram_256x64`` and ``sram_256x32``. The checker forms the request from the wrapper's ports
+on its own and samples it at each rising edge of ``clk``, because the gate's latch takes its enable
+while ``clk`` is low. It counts the rising edges of the wrapper's gated clock ``macro_clk``. At the
+next falling edge of ``clk``, a requested cycle must have passed exactly one edge and an idle cycle
+none. Any other count raises ``$error`` with ``GATING ERROR``, the fault and the cycle, and the
+simulator stops the run there.
+
+The script builds both benches with the checker and runs:
+
+- every run of the system testbench that ``make bench`` runs, with 60 macros in each
+- the partition unit bench, with 14 macros, whose case ends with test mode and then scan enable
+  raised alone for six cycles each
+
+A run passes when its bench passes, no checker error is seen, and each of its macros prints a
+summary with at least one clock edge. A missing bind or a macro that a run never uses therefore
+fails the run. The summaries also count the reads and writes, the requests made while the
+wrapper's ``rst`` is asserted, and the requests held off by ``scan_en``. These counts are printed
+and not judged. ``make gating-test`` runs the script as part of ``make test``, in about 35 s with
+four builds at once.
+
+Two bad wrappers in ``tests/cases/gating`` take the place of the real ones, and each run must fail
+with the checker's message. The macro models ignore an edge without ``ce_in``, so the first one
+passes the system testbench itself and only the checker finds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - bad input
+     - bench
+     - expected failure
+   * - ``open_gate/sram_256x64.sv``, gate enable tied high
+     - system testbench, ``workload``
+     - idle macro clocked
+   * - ``read_only_gate/sram_256x32.sv``, gate enable without ``wr_en``
+     - partition unit bench
+     - requested macro not clocked
+
+From the summaries of the workload run, ``tests/gating/enable_counts.py`` prints the requests of
+each group of macros and the clock power that the gates save. It reads the clock pin energy from
+the macros' Liberty views. The figures are recorded in the run record SRAM enable counts.
+
+The check leaves out the following:
+
+- It runs on the RTL with our model of the kit's clock gate, not on the synthesized or routed
+  netlists. The timing of the gate's enable and of its clock path is judged by sign-off.
+- The simulator runs in two states, so an unknown request is not seen.
+- The system testbench ties ``scan_en`` and ``test_mode`` low, and the unit bench raises them only
+  at the end of its case. There one state SRAM gets write requests in four cycles of scan enable,
+  and the gate holds them off. Shifting real chain data is simulated only on the stitched netlist,
+  and that simulation does not look at the SRAM clocks.
+- A request in the first cycle of a core reset clocks its macro once, because the synchronous
+  reset clears the request registers only at the end of that cycle. It is counted and not judged.
+- It judges clock edges only. The data that the SRAMs read and write is judged by the benches.
