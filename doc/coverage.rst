@@ -103,7 +103,7 @@ assertion on the unit's internal signals in a unit testbench, and these runs are
 Unit tests for the survivors
 ----------------------------
 
-- Partition testbench (``tests/unit/ce_part``). A checker is bound to every clock gate of the partition. It
+- Partition testbench (``tests/unit/ce_part``). A checker is bound to every register clock gate of the partition. It
   requires a gated edge in every cycle from the fourth cycle of a core reset on, and while scan enable or test
   mode has been high for two cycles. It also requires the gate's test pin to equal ``scan_en | test_mode`` of
   the partition in every cycle. At the end of the run test mode and then scan enable are raised alone for six

@@ -4,7 +4,7 @@ Sodalite-CE interface
 Sodalite-CE refines uplink channel estimates for one carrier of 16 receive antennas and two layers. It takes
 received-grid tiles, soft symbols, prior estimates and configuration on one 1024-bit AXI4-Stream, and returns
 smoothed taps with their error variances on a 128-bit AXI4-Stream. The arithmetic is also written out as
-the reference model (``model/ce_arith.py``), which is bit-exact with the RTL frozen at commit 792ff80.
+the reference model (``model/ce_arith.py``), which is bit-exact with the RTL frozen at commit cce260f.
 
 A tile is 3 resource blocks (RB) by 14 symbols: 36 subcarriers (sc 0 to 35, sc = 12 rb + k) and 504 resource
 elements (RE). RE n of a tile is symbol n / 36, subcarrier n mod 36.
@@ -94,7 +94,7 @@ Top ports
      - in
      - 1
      -
-     - test mode, opens every clock gate
+     - test mode, opens every register clock gate
    * - ``scan_in``
      - in
      - 40
@@ -501,5 +501,17 @@ the rest of the state.
 During a core reset and for three cycles after it, the slot edge register loads the synchronizer output, so
 neither reset alone makes a slot event. A strobe that is in the synchronizer when a reset ends is lost.
 
-Clock gating clears reset: every functional clock gate is opened while the local reset is asserted, so
+Clock gating clears reset: every register clock gate is opened while the local reset is asserted, so
 registers behind it see reset edges.
+
+SRAM clocks
+-----------
+
+Each of the 60 SRAMs is clocked through a clock gate of its own in its wrapper. The gate's enable is the
+SRAM's request, a read or a write, while ``scan_en`` is low, so the SRAM receives a clock edge exactly in the
+cycles that read or write it. The same request drives the SRAM's chip enable.
+
+Unlike the register clock gates, this gate is opened neither by a reset nor by ``test_mode``, since an SRAM
+has no reset and no scan cells. While ``scan_en`` is high the gate stays shut and the chip enable is low, so
+data shifting through the chains never clocks or writes an SRAM. In a capture cycle with ``test_mode`` high,
+an SRAM is clocked only when the captured state requests it, as in normal operation.

@@ -886,7 +886,7 @@ Unit tests:
 - tests/unit/kalman_engine checks the engine against the model's forward and smoother steps, and that a tap
   steps every 16 cycles.
 - tests/unit/ce_part drives one partition at its ``wr_*`` and ``bc_*`` ports and compares its ``tap_*``
-  beats with the model. It also checks every clock gate in reset and in test mode.
+  beats with the model. It also checks every register clock gate in reset and in test mode.
 - tests/unit/ce_top checks that the tile sequencer never shows a loading bank as empty.
 
 Assertions:
@@ -902,9 +902,13 @@ and layers, channel widths and macro placement.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 792ff80, the last change to rtl/, which gave ``m_axis_tlast`` its reset.
-Both levels were taken from that RTL to GDS and through a full sign-off run (runs signoff_part_c and
-signoff_top_a), and none of the reports called for a further RTL change. Coverage reached 100% of lines and
+The RTL is frozen at commit cce260f, the last change to rtl/, which put each SRAM's clock behind a clock gate
+opened by its requests. The reason was the power report of run clean_b: 70% of the block's 502.9 mW was in
+the 60 SRAMs, and both SRAM views charge their clock-pin energy on every clock edge, enabled or not, so an
+idle SRAM cost about 3 mW. The function did not change, and the model, the cases and the locked testbench
+stayed as they were. Releases 1.0 and 1.1 were built from the earlier freeze at commit 792ff80, which gave
+``m_axis_tlast`` its reset. Both levels were taken from that RTL to GDS and through a full sign-off run (runs
+signoff_part_c and signoff_top_a), and none of its reports called for a further RTL change. Coverage reached 100% of lines and
 branches at both levels in those runs. Coverage and mutants run in CI with the testbench.
 
 From the freeze on, a change to rtl/ needs a reason from a sign-off or flow report, a review finding or a
