@@ -145,3 +145,13 @@ placed-check:
 	scripts/check_barred.py --barred '$(BARRED_CELLS)' $(PART_RESULTS)/3_place.odb.def $(TOP_RESULTS)/3_place.odb.def
 
 .PHONY: placed-check
+
+# SRAM clock gates' enables, SRAM reads and writes and the clock at the SRAMs, on a saved stage
+MACRO_PATHS_STAGE ?= 4_cts
+MACRO_PATHS = RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/macro_paths.tcl MACRO_PATHS_SOURCE=$(MACRO_PATHS_STAGE) \
+  RUN_LOG_NAME_STEM=macro_paths_$(MACRO_PATHS_STAGE) run
+
+.PHONY: macro-paths
+macro-paths:
+	$(ORFS) $(PART) $(MACRO_PATHS)
+	$(ORFS) $(TOP) $(MACRO_PATHS)
