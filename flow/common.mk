@@ -52,6 +52,8 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/slew_after_repair.tcl
 # so the top keeps 4 ps; the partition sets its own margin
 export CLOCK_SLEW_LIMIT      = $(GRADE_MAX_CLOCK_TRANSITION)
 export CLOCK_SLEW_MARGIN     = 4
+# A leaf still over it is cut where its sinks leave a gap of this many um, as a macro does
+export CLOCK_SPLIT_GAP       = 10
 
 # DETAILED ROUTE
 # The slew limits are repaired once more on the extracted routed nets, with 5% kept for the

@@ -102,6 +102,8 @@ export CTS_ARGS               = -max_skew 40 -apply_ndr none -buf_list {$(CLOCK_
 export HOLD_SLACK_MARGIN      = 8
 export CTS_FIRM_TREE          = 1
 export SCAN_REORDER           = 1
+# Repair buffers behind the tree keep two sites free on each side, so hold buffers spread out
+export REPAIR_BUFFER_PADDING  = 2
 
 # The repair's buffer removal leaves paths over 1 ns short at this level when timed in full,
 # and the whole repair is then taken back. Its buffering pass put 15,512 buffers in at once for

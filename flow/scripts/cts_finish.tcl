@@ -34,6 +34,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/repair_padding.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

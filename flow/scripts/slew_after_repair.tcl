@@ -23,33 +23,99 @@ proc clock_net_slew { net } {
   return $worst
 }
 set clock_block [ord::get_db_block]
-for { set step 1 } { $step <= 3 } { incr step } {
-  set resized 0
-  foreach net [clock_tree_nets $clock_block] {
-    set slew [clock_net_slew $net]
-    if { $slew <= $clock_slew_target } {
-      continue
+proc drive_clock_nets { clock_block clock_slew_target } {
+  for { set step 1 } { $step <= 3 } { incr step } {
+    set resized 0
+    foreach net [clock_tree_nets $clock_block] {
+      set slew [clock_net_slew $net]
+      if { $slew <= $clock_slew_target } {
+        continue
+      }
+      set driver [lindex [lmap item [$net getITerms] { expr { [$item isOutputSignal] ? $item : [continue] } }] 0]
+      set inst [expr { $driver == "" ? "" : [$driver getInst] }]
+      set index [expr { $inst == "" ? -1 : [lsearch -exact $::env(CLOCK_BUFFERS) [[$inst getMaster] getName]] }]
+      if { $index < 0 || $index == [llength $::env(CLOCK_BUFFERS)] - 1 } {
+        utl::warn FLW 780 [format "clock net %s reads %.1f ps on the global routes, and its driver has no larger clock buffer" \
+          [$net getName] $slew]
+        continue
+      }
+      set master [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) [expr { $index + 1 }]]]
+      utl::info FLW 781 [format "clock net %s reads %.1f ps on the global routes: %s %s to %s" \
+        [$net getName] $slew [$inst getName] [[$inst getMaster] getName] [$master getName]]
+      $inst swapMaster $master
+      $inst setPlacementStatus PLACED
+      incr resized
     }
-    set driver [lindex [lmap item [$net getITerms] { expr { [$item isOutputSignal] ? $item : [continue] } }] 0]
-    set inst [expr { $driver == "" ? "" : [$driver getInst] }]
-    set index [expr { $inst == "" ? -1 : [lsearch -exact $::env(CLOCK_BUFFERS) [[$inst getMaster] getName]] }]
-    if { $index < 0 || $index == [llength $::env(CLOCK_BUFFERS)] - 1 } {
-      utl::warn FLW 780 [format "clock net %s reads %.1f ps on the global routes, and its driver has no larger clock buffer" \
-        [$net getName] $slew]
-      continue
+    if { $resized == 0 } {
+      break
     }
-    set master [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) [expr { $index + 1 }]]]
-    utl::info FLW 781 [format "clock net %s reads %.1f ps on the global routes: %s %s to %s" \
-      [$net getName] $slew [$inst getName] [[$inst getMaster] getName] [$master getName]]
-    $inst swapMaster $master
-    $inst setPlacementStatus PLACED
-    incr resized
+    estimate_parasitics -global_routing
   }
-  if { $resized == 0 } {
-    break
-  }
-  estimate_parasitics -global_routing
 }
+drive_clock_nets $clock_block $clock_slew_target
+
+# LEAF SPLIT
+# A leaf whose registers stand on both sides of a macro must go round it on the leaf layers. In
+# trial tA one such leaf at the top, 27 soft-buffer and broadcast registers west and east of a
+# soft SRAM, read 64.4 ps behind a BUFx24. A leaf still over the target after the drive is cut
+# at the widest gap between its sinks, along its longer side, and the far group gets a buffer
+# of the driver's kind of its own, fed from the driver's input net. Only a gap of
+# CLOCK_SPLIT_GAP um or more, as a macro leaves, is cut, and the nets that feed the new buffers
+# are driven again.
+foreach net [clock_tree_nets $clock_block] {
+  if { [clock_net_class $net] != "leaf" || [clock_net_slew $net] <= $clock_slew_target } {
+    continue
+  }
+  set driver [lindex [lmap item [$net getITerms] { expr { [$item isOutputSignal] ? $item : [continue] } }] 0]
+  set sinks [lmap item [$net getITerms] { expr { [$item isInputSignal] ? $item : [continue] } }]
+  if { $driver == "" || [llength $sinks] < 2 } {
+    continue
+  }
+  set boxes [lmap sink $sinks { $sink getBBox }]
+  set width [expr { [tcl::mathfunc::max {*}[lmap box $boxes { $box xMin }]] - [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] }]
+  set height [expr { [tcl::mathfunc::max {*}[lmap box $boxes { $box yMin }]] - [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] }]
+  set axis [expr { $width >= $height ? "xMin" : "yMin" }]
+  set ordered [lsort -integer -index 0 [lmap sink $sinks { list [[$sink getBBox] $axis] $sink }]]
+  set cut 1
+  set widest 0
+  for { set index 1 } { $index < [llength $ordered] } { incr index } {
+    set gap [expr { [lindex $ordered $index 0] - [lindex $ordered [expr { $index - 1 }] 0] }]
+    if { $gap > $widest } {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set cell [$driver getInst]
+  set position [lindex [$cell getLocation] [expr { $axis == "xMin" ? 0 : 1 }]]
+  set low [lmap item [lrange $ordered 0 [expr { $cut - 1 }]] { lindex $item 1 }]
+  set high [lmap item [lrange $ordered $cut end] { lindex $item 1 }]
+  if { $widest < $::env(CLOCK_SPLIT_GAP) * [$clock_block getDbUnitsPerMicron] } {
+    continue
+  }
+  set far [expr { $position > [lindex $ordered $cut 0] ? $low : $high }]
+  set master [$cell getMaster]
+  set input [lindex [lmap item [$cell getITerms] { expr { [$item isInputSignal] ? $item : [continue] } }] 0]
+  set name [$net getName]_split
+  set clone [odb::dbInst_create $clock_block $master ${name}_buffer]
+  set clone_net [odb::dbNet_create $clock_block $name]
+  $clone_net setSigType CLOCK
+  foreach sink $far {
+    $sink disconnect
+    $sink connect $clone_net
+  }
+  [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+  set x [expr { round([tcl::mathop::+ {*}[lmap sink $far { [$sink getBBox] xMin }]] / [llength $far]) }]
+  set y [expr { round([tcl::mathop::+ {*}[lmap sink $far { [$sink getBBox] yMin }]] / [llength $far]) }]
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  set_net_routing -layers [join $::env(CLOCK_LEAF_LAYERS) -] [sta::db_to_sta_net $clone_net]
+  utl::info FLW 782 [format "clock leaf %s split at a %.1f um gap: %d of %d sinks to %s" $name \
+    [expr { double($widest) / [$clock_block getDbUnitsPerMicron] }] [llength $far] [llength $sinks] [$clone getName]]
+}
+global_connect
+estimate_parasitics -global_routing
+drive_clock_nets $clock_block $clock_slew_target
 
 # SLEW
 # Global route's timing repair resizes and rebuilds logic after its own slew repair, and no later
