@@ -5,7 +5,7 @@
 # to 69 violations for 40 iterations. Behind the tree, a padding of REPAIR_BUFFER_PADDING sites
 # on each side of every repair buffer makes legalization spread them before they are routed.
 # Padded again after global route, the buffers moved so far that 54,000 nets were routed anew
-# with 3,989 edges over (trial tB1), so the later stages leave it out.
+# with an overflow of 3,989 (trial tB1), so the later stages leave it out.
 if { [env_var_exists_and_non_empty REPAIR_BUFFER_PADDING] && $::env(REPAIR_BUFFER_PADDING) > 0 } {
   set padded {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -56,7 +56,7 @@ drive_clock_nets $clock_block $clock_slew_target
 
 # LEAF SPLIT
 # A leaf whose registers stand on both sides of a macro must go round it on the leaf layers. In
-# trial tA one such leaf at the top, 27 soft-buffer and broadcast registers west and east of a
+# trial tA3 one such leaf at the top, 27 soft-buffer and broadcast registers west and east of a
 # soft SRAM, read 64.4 ps behind a BUFx24. A leaf still over the target after the drive is cut
 # at the widest gap between its sinks, along its longer side, and the far group gets a buffer
 # of the driver's kind of its own, fed from the driver's input net. Only a gap of

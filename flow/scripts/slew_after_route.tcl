@@ -22,9 +22,12 @@ proc routed_slew_misses { } {
 
 set misses [routed_slew_misses]
 utl::info FLW 790 "$misses pins over their slew limit once routed"
-if { $misses > 0 } {
+
+# The nets routed again can come out longer than their global routes, and in trial tA4 five new
+# buffers' inputs read up to 64.7 ps after one round, so the repair runs again while any pin is over
+set block [ord::get_db_block]
+for { set round 1 } { $misses > 0 && $round <= 3 } { incr round } {
   report_check_types -max_slew -violators
-  set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -54,11 +57,11 @@ if { $misses > 0 } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 791 "[dict size $touched] nets routed again"
+  utl::info FLW 791 "round $round: [dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route {*}$::all_args
 
   set misses [routed_slew_misses]
-  utl::info FLW 792 "$misses pins over their slew limit after the repair"
-  report_check_types -max_slew -violators
+  utl::info FLW 792 "round $round: $misses pins over their slew limit after the repair"
 }
+report_check_types -max_slew -violators
