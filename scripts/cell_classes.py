@@ -28,7 +28,7 @@ UNCLASSIFIED = "unclassified"
 
 # Cells that the flow inserts carry the name of their kind and a serial number
 INSERTED = [
-    (re.compile(r"^(clk(buf|inv|load)_|partition_balance_)"), "clock tree buffers and inverters"),
+    (re.compile(r"^(clk(buf|inv|load)_|partition_balance_)|^clknet_.*_split_buffer$"), "clock tree buffers and inverters"),
     (re.compile(r"^hold\d+$"), "hold cells"),
     (re.compile(r"^(rebuffer|split)\d+$"), "placement and setup buffers"),
     (re.compile(r"^(load_slew|wire|max_cap|max_length|fanout)\d+$"), "slew, load and fanout repair"),
