@@ -20,6 +20,8 @@ export CORE_ASPECT       = 1.13
 export CORE_MARGIN       = 1.08
 export LANE_BAND         = 40
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/size_core.tcl
+# The core of the outline frozen with the RTL, from run route_part_e
+export CORE_SIZE         = 211.95 187.92
 
 # PINS
 # Groups from south to north along the east edge, core_clk at the inner corner

@@ -53,6 +53,15 @@ set row_pair 0.54
 set height [expr { ceil($height / $row_pair) * $row_pair }]
 set width [expr { ceil($width / $site_width) * $site_width }]
 
+# FROZEN OUTLINE
+# The outline was frozen with the RTL. The SRAM clock gates of release 1.2 and their tie cells
+# made the netlist's estimate 0.27 um wider (run rec_part_c, a die of 40,749 um2 against the
+# goal of 40,700), so CORE_SIZE keeps the frozen core and the estimate is only reported.
+if { [env_var_exists_and_non_empty CORE_SIZE] } {
+  utl::info FLW 711 [format "netlist estimate %.2f x %.2f um, frozen core %s um" $width $height $::env(CORE_SIZE)]
+  lassign $::env(CORE_SIZE) width height
+}
+
 set margin $::env(CORE_MARGIN)
 set die_width [expr { $width + 2 * $margin }]
 set die_height [expr { $height + 2 * $margin }]
