@@ -1,28 +1,28 @@
 name,figure,value
 ce_part,bench_tile_cycles,2010
-ce_part,cell_area_um2,13618.9
+ce_part,cell_area_um2,14150.1
 ce_part,core_area_um2,39829.6
 ce_part,die_area_um2,40698
 ce_part,excepted_endpoints,0
 ce_part,exceptions,3
-ce_part,hold_slack_ns,0.007595
+ce_part,hold_slack_ns,0.007157
 ce_part,period_ns,0.9042
-ce_part,power_mw,115.05
-ce_part,setup_slack_ns,0.020082
-ce_part,synth_cells,60184
-ce_part,timed_endpoints,64526
-ce_part,wire_length_um,422329
+ce_part,power_mw,77.8956
+ce_part,setup_slack_ns,0.020404
+ce_part,synth_cells,60754
+ce_part,timed_endpoints,62814
+ce_part,wire_length_um,425255
 ce_top,bench_tile_cycles,2010
-ce_top,cell_area_um2,13308.4
+ce_top,cell_area_um2,13600.3
 ce_top,core_area_um2,207865
 ce_top,die_area_um2,209856
 ce_top,excepted_endpoints,92
 ce_top,exceptions,13
-ce_top,hold_slack_ns,0.010207
+ce_top,hold_slack_ns,0.008922
 ce_top,max_delays_ns,10.9042
 ce_top,period_ns,0.9042
-ce_top,power_mw,502.928
-ce_top,setup_slack_ns,0.01337
-ce_top,synth_cells,34377
-ce_top,timed_endpoints,70768
-ce_top,wire_length_um,865077
+ce_top,power_mw,345.165
+ce_top,setup_slack_ns,0.040027
+ce_top,synth_cells,34414
+ce_top,timed_endpoints,70480
+ce_top,wire_length_um,923265
