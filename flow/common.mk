@@ -56,9 +56,10 @@ export CLOCK_SLEW_MARGIN     = 4
 export CLOCK_SPLIT_GAP       = 10
 
 # DETAILED ROUTE
-# The slew limits are repaired once more on the extracted routed nets, with 5% kept for the
-# difference between the flow's extraction and sign-off's
+# The slew limits are repaired once more on the extracted routed nets, to 5% inside the limit
+# for the difference between the flow's extraction and sign-off's
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slew_after_route.tcl
+export ROUTED_SLEW_LIMIT     = $(GRADE_MAX_TRANSITION)
 export ROUTED_SLEW_MARGIN    = 5
 
 # PLACEMENT

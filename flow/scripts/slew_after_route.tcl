@@ -20,8 +20,12 @@ proc routed_slew_misses { } {
   return [sta::max_slew_violation_count]
 }
 
+# Sign-off's extraction read 60.76 ps on a soft-buffer register input of trial tB5 that this
+# extraction put within the 60 ps limit, so a pin counts as a miss here from ROUTED_SLEW_MARGIN
+# percent below the limit, and the repair aims at that tightened limit
+set_max_transition [expr { $::env(ROUTED_SLEW_LIMIT) * (1 - $::env(ROUTED_SLEW_MARGIN) / 100.0) }] [current_design]
 set misses [routed_slew_misses]
-utl::info FLW 790 "$misses pins over their slew limit once routed"
+utl::info FLW 790 "$misses pins over their tightened slew limit once routed"
 
 # The nets routed again can come out longer than their global routes, and in trial tA4 five new
 # buffers' inputs read up to 64.7 ps after one round, so the repair runs again while any pin is over
@@ -34,7 +38,7 @@ for { set round 1 } { $misses > 0 && $round <= 3 } { incr round } {
   }
 
   global_route -start_incremental
-  repair_design -verbose -slew_margin $::env(ROUTED_SLEW_MARGIN)
+  repair_design -verbose -slew_margin 0
   detailed_placement
 
   # The nets of every cell that is new, resized or moved lose their wires and are routed again
@@ -62,6 +66,7 @@ for { set round 1 } { $misses > 0 && $round <= 3 } { incr round } {
   detailed_route {*}$::all_args
 
   set misses [routed_slew_misses]
-  utl::info FLW 792 "round $round: $misses pins over their slew limit after the repair"
+  utl::info FLW 792 "round $round: $misses pins over their tightened slew limit after the repair"
 }
 report_check_types -max_slew -violators
+set_max_transition $::env(ROUTED_SLEW_LIMIT) [current_design]
