@@ -38,6 +38,33 @@ proc scan_prune { block name } {
   }
 }
 
+# The buffer that drives a chain's scan output from the chain's last flop. Setup repair can take
+# the stitch's own port buffer out as placed, as it did for chain 36 at the top in run clean_c,
+# and buffer the port anew, so the buffers are followed back from the port to the chain's end.
+proc scan_output_buffer { block index tail } {
+  set buffer [$block findInst scan_out_buffer_$index]
+  if { $buffer != "NULL" } {
+    return $buffer
+  }
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  for { set step 0 } { $step < 20 } { incr step } {
+    set drivers [lmap pin [$net getITerms] { expr { [$pin isOutputSignal] ? $pin : [continue] } }]
+    if { [llength $drivers] != 1 } {
+      break
+    }
+    set cell [[lindex $drivers 0] getInst]
+    set input [$cell findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      break
+    }
+    if { [[$input getNet] getName] == [$tail getName] } {
+      return $cell
+    }
+    set net [$input getNet]
+  }
+  utl::error FLW 796 "chain $index: no buffer leads from the chain's end to scan_out\[$index\]"
+}
+
 # CHAINS OF THE LEVEL
 # Each chain is traced from its scan input to its scan output as the stitch left it
 set first_chain [expr { [info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0 }]
@@ -61,7 +88,7 @@ for { set index $first_chain } { $index < $first_chain + $chain_count } { incr i
     set net [[$target findITerm QN] getNet]
   }
   set head [[[lindex $flops 0] findITerm SI] getNet]
-  set output_buffer [$block findInst scan_out_buffer_$index]
+  set output_buffer [scan_output_buffer $block $index $net]
 
   # ORDER BY CLOCK LEAF
   # Flops of one leaf follow each other, so only the step from one leaf to the next sees
