@@ -114,6 +114,11 @@ export REPAIR_BUFFER_PADDING  = 2
 export SKIP_BUFFER_REMOVAL    = 1
 export SETUP_MOVE_SEQUENCE    = size,swap,vt_swap,remap
 
+# ROUTED SLEW
+# Sign-off's extraction read 60.76 ps at a soft-buffer register input at the end of a 76 um net
+# that the flow's extraction put at 56.58 ps (trial tB6), so the top repairs to 10% inside the limit
+export ROUTED_SLEW_MARGIN = 10
+
 # GLOBAL ROUTE
 # The common 25% of each layer held back left the band north of the soft SRAMs short of
 # tracks (7,572 nets across 6,536), and the detours round it had repair buffer 25,000 nets.

@@ -61,14 +61,19 @@ drive_clock_nets $clock_block $clock_slew_target
 # at the widest gap between its sinks, along its longer side, and the far group gets a buffer
 # of the driver's kind of its own, fed from the driver's input net. Only a gap of
 # CLOCK_SPLIT_GAP um or more, as a macro leaves, is cut, and the nets that feed the new buffers
-# are driven again.
+# are driven again. A trunk net still over the target is a long branch of the tree: in run
+# clean_c a BUFx24 at the top drove two tree buffers 105 um apart on the spine at 49.5 ps. Its
+# sinks are cut on either side of its driver, and the new buffer stands beside the driver and
+# routes on the trunk layers, so that each buffer drives one half of the branch.
 foreach net [clock_tree_nets $clock_block] {
-  if { [clock_net_class $net] != "leaf" || [clock_net_slew $net] <= $clock_slew_target } {
+  set class [clock_net_class $net]
+  if { [clock_net_slew $net] <= $clock_slew_target } {
     continue
   }
   set driver [lindex [lmap item [$net getITerms] { expr { [$item isOutputSignal] ? $item : [continue] } }] 0]
   set sinks [lmap item [$net getITerms] { expr { [$item isInputSignal] ? $item : [continue] } }]
-  if { $driver == "" || [llength $sinks] < 2 } {
+  if { $driver == "" || [llength $sinks] < 2
+       || [lsearch -exact $::env(CLOCK_BUFFERS) [[[$driver getInst] getMaster] getName]] < 0 } {
     continue
   }
   set boxes [lmap sink $sinks { $sink getBBox }]
@@ -87,11 +92,16 @@ foreach net [clock_tree_nets $clock_block] {
   }
   set cell [$driver getInst]
   set position [lindex [$cell getLocation] [expr { $axis == "xMin" ? 0 : 1 }]]
-  set low [lmap item [lrange $ordered 0 [expr { $cut - 1 }]] { lindex $item 1 }]
-  set high [lmap item [lrange $ordered $cut end] { lindex $item 1 }]
-  if { $widest < $::env(CLOCK_SPLIT_GAP) * [$clock_block getDbUnitsPerMicron] } {
+  if { $class == "trunk" } {
+    set beside [llength [lmap item $ordered { expr { [lindex $item 0] < $position ? $item : [continue] } }]]
+    if { $beside > 0 && $beside < [llength $ordered] } {
+      set cut $beside
+    }
+  } elseif { $widest < $::env(CLOCK_SPLIT_GAP) * [$clock_block getDbUnitsPerMicron] } {
     continue
   }
+  set low [lmap item [lrange $ordered 0 [expr { $cut - 1 }]] { lindex $item 1 }]
+  set high [lmap item [lrange $ordered $cut end] { lindex $item 1 }]
   set far [expr { $position > [lindex $ordered $cut 0] ? $low : $high }]
   set master [$cell getMaster]
   set input [lindex [lmap item [$cell getITerms] { expr { [$item isInputSignal] ? $item : [continue] } }] 0]
@@ -105,13 +115,19 @@ foreach net [clock_tree_nets $clock_block] {
   }
   [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
   [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
-  set x [expr { round([tcl::mathop::+ {*}[lmap sink $far { [$sink getBBox] xMin }]] / [llength $far]) }]
-  set y [expr { round([tcl::mathop::+ {*}[lmap sink $far { [$sink getBBox] yMin }]] / [llength $far]) }]
-  $clone setLocation $x $y
+  if { $class == "trunk" } {
+    $clone setLocation {*}[$cell getLocation]
+    set layers $::env(CLOCK_TRUNK_LAYERS)
+  } else {
+    set x [expr { round([tcl::mathop::+ {*}[lmap sink $far { [$sink getBBox] xMin }]] / [llength $far]) }]
+    set y [expr { round([tcl::mathop::+ {*}[lmap sink $far { [$sink getBBox] yMin }]] / [llength $far]) }]
+    $clone setLocation $x $y
+    set layers $::env(CLOCK_LEAF_LAYERS)
+  }
   $clone setPlacementStatus PLACED
-  set_net_routing -layers [join $::env(CLOCK_LEAF_LAYERS) -] [sta::db_to_sta_net $clone_net]
-  utl::info FLW 782 [format "clock leaf %s split at a %.1f um gap: %d of %d sinks to %s" $name \
-    [expr { double($widest) / [$clock_block getDbUnitsPerMicron] }] [llength $far] [llength $sinks] [$clone getName]]
+  set_net_routing -layers [join $layers -] [sta::db_to_sta_net $clone_net]
+  utl::info FLW 782 [format "clock %s %s split: %d of %d sinks to %s" $class $name \
+    [llength $far] [llength $sinks] [$clone getName]]
 }
 global_connect
 estimate_parasitics -global_routing
