@@ -27,21 +27,20 @@ set_max_transition [expr { $::env(ROUTED_SLEW_LIMIT) * (1 - $::env(ROUTED_SLEW_M
 set misses [routed_slew_misses]
 utl::info FLW 790 "$misses pins over their tightened slew limit once routed"
 
-# The nets routed again can come out longer than their global routes, and in trial tA4 five new
-# buffers' inputs read up to 64.7 ps after one round, so the repair runs again while any pin is over
+# ROUTED ECO
+# One repair on the routed layout: the cells that it adds, resizes or moves are legalized, their
+# nets lose their wires and are routed again, and the layout is extracted anew
 set block [ord::get_db_block]
-for { set round 1 } { $misses > 0 && $round <= 3 } { incr round } {
-  report_check_types -max_slew -violators
+proc routed_eco { block repair } {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
   global_route -start_incremental
-  repair_design -verbose -slew_margin 0
+  uplevel #0 $repair
   detailed_placement
 
-  # The nets of every cell that is new, resized or moved lose their wires and are routed again
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -61,12 +60,32 @@ for { set round 1 } { $misses > 0 && $round <= 3 } { incr round } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 791 "round $round: [dict size $touched] nets routed again"
+  utl::info FLW 791 "[dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route {*}$::all_args
+  return [routed_slew_misses]
+}
 
-  set misses [routed_slew_misses]
+# SLEW ROUNDS
+# The nets routed again can come out longer than their global routes, and in trial tA4 five new
+# buffers' inputs read up to 64.7 ps after one round, so the repair runs again while any pin is over
+for { set round 1 } { $misses > 0 && $round <= 3 } { incr round } {
+  report_check_types -max_slew -violators
+  set misses [routed_eco $block { repair_design -verbose -slew_margin 0 }]
   utl::info FLW 792 "round $round: $misses pins over their tightened slew limit after the repair"
 }
 report_check_types -max_slew -violators
+
+# SETUP
+# In trial tC8, the release layout's top, one path from a soft-buffer read register through the
+# broadcast's square read -2.0 ps once routed, its launch clock on the half of a trunk branch that
+# the split had given a buffer of its own. Setup is repaired on the extracted layout by sizing,
+# pin and threshold swaps alone, so that no cell is added, and the changed nets are routed again.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::info FLW 793 [format "setup slack %.1f ps once routed" $setup_slack]
+if { $setup_slack < 0 } {
+  set misses [routed_eco $block { repair_timing -setup -setup_margin 0 -sequence size,swap,vt_swap -repair_tns 100 -verbose }]
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  utl::info FLW 794 [format "setup slack %.1f ps after the repair, %d pins over the tightened slew limit" $setup_slack $misses]
+}
 set_max_transition $::env(ROUTED_SLEW_LIMIT) [current_design]
