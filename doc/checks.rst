@@ -409,6 +409,13 @@ passes the system testbench itself and only the checker finds it.
      - partition unit bench
      - requested macro not clocked
 
+Sign-off's mutant runs flatten the design above the SRAM models, so the wrapper check cannot bind
+there. ``tests/gating/macro_clock_check.sv`` holds the same rule in the SRAM models themselves: every
+rising clock edge of a model must come with chip enable high. It is sign-off's extra bench at the
+partition (the workload run of the system testbench), where it catches a mutant that holds a gate's
+enable high while the SRAM is idle. ``make gating-test`` runs it on the design, where it must pass,
+and on the open-gate wrapper, where it must fail.
+
 From the summaries of the workload run, ``tests/gating/enable_counts.py`` prints the requests of
 each group of macros and the clock power that the gates save. It reads the clock pin energy from
 the macros' Liberty views. The figures are recorded in the run record SRAM enable counts.

@@ -33,6 +33,16 @@ build_system() {
     > "$folder/build.log" 2>&1
 }
 
+# The sign-off form of the check, in the SRAM models alone, with neither the wrapper check nor the
+# tile marks
+build_model() {
+  local folder=$1
+  shift
+  mkdir -p "$folder"
+  verilator --binary --timing -Wno-fatal --top-module ce_top_tb -j 4 --Mdir "$folder/obj" \
+    $(rtl_files "$@") tb/*.sv tests/gating/macro_clock_check.sv > "$folder/build.log" 2>&1
+}
+
 build_unit() {
   local folder=$1
   shift
@@ -89,8 +99,10 @@ build_system "$build/system" & system_job=$!
 build_unit "$build/unit" & unit_job=$!
 build_system "$build/open_gate" $cases/open_gate/sram_256x64.sv & open_gate_job=$!
 build_unit "$build/read_only_gate" $cases/read_only_gate/sram_256x32.sv & read_only_job=$!
+build_model "$build/model" & model_job=$!
+build_model "$build/model_open_gate" $cases/open_gate/sram_256x64.sv & model_open_job=$!
 
-for job in $system_job $unit_job $open_gate_job $read_only_job; do
+for job in $system_job $unit_job $open_gate_job $read_only_job $model_job $model_open_job; do
   if ! wait $job; then
     echo "GATING TEST FAIL: a build failed"
     grep -h -m 5 '%Error' "$build"/*/build.log
@@ -106,6 +118,8 @@ done
 run_unit "$build/unit" &
 run_system "$build/open_gate" workload &
 run_unit "$build/read_only_gate" &
+run_system "$build/model" workload &
+run_system "$build/model_open_gate" workload &
 wait
 
 # CHECKER ON THE DESIGN
@@ -117,6 +131,16 @@ judge_pass "$build/unit/unit.log" "1 passed, 0 failed" 14
 # CHECKER ON ITS BAD INPUTS
 judge_fail open_gate "$build/open_gate/workload.log" "GATING ERROR: idle macro clocked"
 judge_fail read_only_gate "$build/read_only_gate/unit.log" "GATING ERROR: requested macro not clocked"
+
+# MODEL CHECK, AS SIGN-OFF'S MUTANT RUNS USE IT
+if grep -q '^EXIT 0$' "$build/model/workload.log" && grep -q -x "BENCH PASS" "$build/model/workload.log" \
+    && ! grep -q -e '%Error' -e 'GATING ERROR' "$build/model/workload.log"; then
+  printf '%-28s pass\n' model_workload
+else
+  printf '%-28s FAIL, see %s\n' model_workload "$build/model/workload.log"
+  failed=$((failed + 1))
+fi
+judge_fail model_open_gate "$build/model_open_gate/workload.log" "GATING ERROR: .* clocked while idle"
 
 # ENABLE COUNTS
 if ! python3 tests/gating/enable_counts.py "$build/system/workload.log" \
