@@ -1,17 +1,17 @@
 name,figure,value
 ce_part,bench_tile_cycles,2010
-ce_part,cell_area_um2,14150.1
+ce_part,cell_area_um2,13671.2
 ce_part,core_area_um2,39829.6
 ce_part,die_area_um2,40698
 ce_part,excepted_endpoints,0
 ce_part,exceptions,3
-ce_part,hold_slack_ns,0.007157
+ce_part,hold_slack_ns,0.006962
 ce_part,period_ns,0.9042
-ce_part,power_mw,77.8956
-ce_part,setup_slack_ns,0.020404
+ce_part,power_mw,77.2037
+ce_part,setup_slack_ns,0.004135
 ce_part,synth_cells,60754
 ce_part,timed_endpoints,62814
-ce_part,wire_length_um,425255
+ce_part,wire_length_um,420022
 ce_top,bench_tile_cycles,2010
 ce_top,cell_area_um2,13600.3
 ce_top,core_area_um2,207865
