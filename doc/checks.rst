@@ -169,6 +169,12 @@ variation and the SDC's derates. In each session:
 - slew is read at every pin from each clock port down to the sink clock pins (buffers, clock gates,
   muxes, sink pins and the ports), and must be at most 45 ps
 
+A sink with no clock arrival fails the session, with one exception. In ``shift`` mode ``scan_en``
+holds every SRAM's own clock gate shut, so an SRAM clock pin that a clock gate drives, directly or
+through the tree's buffers, is counted as stopped by its gate and reported apart. Run clean_c's own
+check step failed on the 14 SRAM clock pins of each partition in shift mode before this exception was
+written; no case in tests/cases yet gives the exception an SRAM that a gate does not drive.
+
 A flop on the falling edge is measured at its falling arrival. The kit's clock gate has a falling
 arc whose condition turns off its default arc, so a gate that ``SE`` holds open would pass no rising
 edge in shift mode and leave its flops without a clock. The script reads the sequential views from

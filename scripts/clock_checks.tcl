@@ -13,17 +13,45 @@ proc ps { value } {
   return [format "%.1f ps" $value]
 }
 
+# The cell that drives a clock pin, back through the tree's buffers, is a clock gate
+proc behind_clock_gate { pin } {
+  for { set step 0 } { $step < 10 } { incr step } {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    set kind [get_property $cell ref_name]
+    if { [string match ICG* $kind] } {
+      return 1
+    }
+    if { ![string match BUF* $kind] } {
+      return 0
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return 0
+}
+
 # SINKS
 # Every flop and SRAM clock pin on core_clk. A flop on the falling edge counts its falling arrival.
 set sinks [all_registers -clock core_clk -edge_triggered -clock_pins]
 set latest {-1e30 none}
 set earliest {1e30 none}
 set unclocked {}
+set stopped 0
 foreach pin $sinks {
   set master [get_property [get_cells -of_objects $pin] ref_name]
   set edge [expr { [regexp {^(DFFL|SDFL)} $master] ? "fall" : "rise" }]
   set arrival [get_property $pin arrival_max_$edge]
   if { ![string is double -strict $arrival] || abs($arrival) > 1e20 } {
+    # In shift mode scan_en holds every SRAM's own clock gate shut, so an SRAM clock pin behind a
+    # clock gate, and the tree's buffers after it, has no arrival there by design (Sodalite-CE
+    # interface, section SRAM clocks)
+    if { $mode == "shift" && [string match fakeram* $master] && [behind_clock_gate $pin] } {
+      incr stopped
+      continue
+    }
     lappend unclocked [get_full_name $pin]
     continue
   }
@@ -42,6 +70,9 @@ if { [llength $sinks] == 0 || [llength $sinks] == [llength $unclocked] } {
   set skew [expr { $insertion - [lindex $earliest 0] }]
   puts "$where: [llength $sinks] core_clk sinks, insertion [ps $insertion] at [lindex $latest 1],\
     earliest [ps [lindex $earliest 0]] at [lindex $earliest 1]"
+  if { $stopped > 0 } {
+    puts "$where: $stopped SRAM clock pins stopped by their clock gates"
+  }
   if { [llength $unclocked] > 0 } {
     check_fail "$where: [llength $unclocked] sinks have no clock arrival, such as [lrange $unclocked 0 2]"
   }
