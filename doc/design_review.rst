@@ -99,9 +99,9 @@ Findings on the plan
        skew budget, so every pipeline was about 14% short of stages.
      - About 600 ps a stage inside a partition and 520 ps across its boundary, derived in the plan. Pipeline
        neighbours sit under one H-tree branch.
-     - Sign-off slack at SS and FF with OCV and aging on the clock paths, +20.1 ps in the partition and
-       +13.4 ps at the top, and flat timing across the hierarchy, +6.9 ps setup at SS and
-       +7.7 ps hold at FF (run clean_b)
+     - Sign-off slack at SS and FF with OCV and aging on the clock paths, +4.1 ps in the partition and
+       +5.2 ps at the top, and flat timing across the hierarchy, +0.9 ps setup at SS and
+       +7.2 ps hold at FF (run clean_c)
    * - DR10
      - high
      - The SRAMs alone draw 1.44 W/mm^2 in a partition. At about 2.2 W/mm^2 with one source point per 50 um
@@ -109,8 +109,8 @@ Findings on the plan
      - Split as 0.5% in a partition and 2.5% at the top. The top has 2 um M8 straps alternating every
        6.25 um and three 2 um M9 straps of each net under each bump column, and the sources are points on
        all three straps under each 16 um pad.
-     - Partition 0.37%. Top 1.23% on VDD, 1.25% on VSS by the spread analysis, and the sum 1.60% on VDD, 1.60% on VSS (run clean_b).
-       Sign-off's own ir check on the top reads 4.15% on VDD and 4.02% on VSS, because it joins each partition's
+     - Partition 0.42%. Top 1.15% on VDD, 0.77% on VSS by the spread analysis, and the sum 1.57% on VDD, 1.11% on VSS (run clean_c).
+       Sign-off's own ir check on the top reads 2.79% on VDD and 2.70% on VSS, because it joins each partition's
        current to its pin midpoints, and stays listed as a fault of the tool.
    * - DR11
      - medium
@@ -215,7 +215,7 @@ plan was worked through again for the cases that this changes, and two faults co
      - The locked goal is now at most 2117 cycles, the two-lane figure (5% over the 2016-cycle lane phase),
        since the requirements let throughput scale with lanes. The bench run meets it.
      - ``+test=workload`` with ``bench_tile_cycles`` = 2010, and sign-off's goals check against 2117
-       (run clean_b)
+       (run clean_c)
    * - DR16
      - medium
      - The die was derived from 62,000 cells a partition at 0.13 um^2 each. At ``LANES`` = 2 a partition
@@ -223,9 +223,45 @@ plan was worked through again for the cases that this changes, and two faults co
        planned core of 175 x 154.44 um that is 74% utilization before any repair, against the 62% target.
      - The floorplan sizes the core from the synthesized netlist, with scan flops counted and a 50%
        allowance for repair. The plan derives the partition of 214.11 x 190.08 um and the die of
-       522.3 x 401.8 um from it.
+       522.3 x 401.8 um from it, and that outline stays frozen with the RTL.
      - Placement at ``LANES`` = 2 (run place_lanes2), and the utilization check at the routed layout,
-       56.7% (run clean_b; 59.5% in 1.0, with more repair cells)
+       56.8% (run clean_c; 59.5% in 1.0, with more repair cells)
+
+Findings on the SRAM clock gates
+--------------------------------
+
+Release 1.2 clocks each SRAM through a gate of its own (interface specification, section SRAM clocks).
+The change was worked through for the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 31 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR17
+     - medium
+     - A gate that stays open clocks an idle SRAM. The SRAM models ignore an edge without chip enable,
+       so every output of the system testbench stays as it was and only power changes.
+     - The SRAM clock check counts each macro's clock edges against its own requests in every cycle.
+     - ``make gating-test``, which must also fail on the two bad wrappers in tests/cases/gating
+   * - DR18
+     - medium
+     - The gate's latch takes its enable while the clock is low. An enable that settles after the rising
+       edge at the gate would pass or drop the edge of the wrong cycle.
+     - The enable is the wrapper's request, which comes from registers, and sign-off times the gate's
+       clock-gating check at both corners.
+     - clock-gating checks of +340.0 ps as placed and +219.6 ps after the tree in the partition, +304.9 ps
+       at the top (runs g1 and tA4); sign-off's slack check, which passed at both levels (run clean_c)
+   * - DR19
+     - low
+     - A request during scan shift would clock an SRAM with chain data on its inputs.
+     - The enable is cleared by ``scan_en`` and the gate's test input is tied low, so shift never opens it.
+     - the partition unit bench under the SRAM clock check, in which state SRAM 2 requests four writes while
+       ``scan_en`` is high and no edge passes (``make gating-test``)
 
 Open items
 ----------

@@ -8,14 +8,14 @@ The ports and the protocol are given in the interface specification, and the bud
 below are derived in the plan. These notes list what the block assumes of the chip around it and what is
 handed over.
 
-These notes describe release 1.1. The figures come from the layouts of run r10 and from ``make signoff``
-on a fresh clone (run clean_b), unless another run is named. The block is not signed off, on one item of the sign-off tool, which is listed at the end with the missed power target.
+These notes describe release 1.2. The figures come from ``make signoff`` on a fresh clone of commit
+9b07ac5 (run clean_c), unless another run is named. The block is not signed off: the release run failed on the partition's mutants and on the record at both levels, which were answered after it (section What is open).
 
-Release 1.1 changes no port, pin, budget, outline or view kind against 1.0. The block holds fewer
-cells (85,005 a partition and 76,883 in the top, routed, against 110,784 and 120,498) and draws
-502.9 mW at full rate on the locked workload (1.0: 512.1 mW), a partition 115.1 mW (1.0:
-117.1 mW). The partition's input budgets are unchanged: the minimum input delay of its ports still
-counts from 0 ps.
+Release 1.2 changes no port, pin, budget, outline or view kind against 1.1. Each SRAM is now clocked
+through a clock gate of its own that only its reads and writes open (section Scan and test). The block
+draws 341.7 mW at full rate on the locked workload (1.1: 502.9 mW), a partition 77.2 mW (1.1:
+115.1 mW). It holds 86,857 cells a partition and 75,436 in the top, routed (1.1: 85,005 and 76,883). The
+partition's input budgets are unchanged: the minimum input delay of its ports still counts from 0 ps.
 
 Throughput
 ----------
@@ -120,8 +120,11 @@ behaviour of each reset is given in the interface specification, section Resets.
 Scan and test
 -------------
 
-``test_mode`` and ``scan_en`` must be held low in functional operation. ``test_mode`` opens every clock
-gate, and ``scan_en`` holds every SRAM disabled. Shift runs at 100 MHz on both clocks. The chains use
+``test_mode`` and ``scan_en`` must be held low in functional operation. ``test_mode`` opens every register
+clock gate, and ``scan_en`` holds every SRAM disabled. Each SRAM has a clock gate of its own, opened only by
+a read or a write of that SRAM. Neither ``test_mode`` nor a reset opens it, and ``scan_en`` holds it shut,
+so no SRAM sees a clock edge or a write while the chains shift. In a capture cycle an SRAM is clocked only
+when the captured state requests it. Shift runs at 100 MHz on both clocks. The chains use
 inverting scan flops, so a chain inverts once for each flop in it.
 
 .. list-table::
@@ -175,21 +178,22 @@ The 3% static drop is shared between the levels, because their drops add.
      - run
    * - ``ce_part``
      - 0.5%
-     - 0.37% on VDD, 0.36% on VSS
-     - clean_b
+     - 0.42% on VDD, 0.34% on VSS
+     - clean_c
    * - ``ce_top``
      - 2.5%
-     - 1.23% on VDD, 1.25% on VSS with each partition's current spread over its pins; sign-off's own
-       check reads 4.15% on VDD and 4.02% on VSS (open, see below)
-     - clean_b
+     - 1.15% on VDD, 0.77% on VSS with each partition's current spread over its pins; sign-off's own
+       check reads 2.79% on VDD and 2.70% on VSS (open, see below)
+     - clean_c
    * - sum
      - 3%
-     - 1.60% on VDD, 1.60% on VSS
-     - clean_b
+     - 1.57% on VDD, 1.11% on VSS
+     - clean_c
 
 Sign-off's ir check joins each partition's whole current to the midpoint of each of its pin rectangles,
-so the current runs along the partition's own M6 pins to its centre line. No grid above M6 can carry that
-within 2.5%, and the item stays open in signoff/pending. The top's figures above come from
+so the current runs along the partition's own M6 pins to its centre line. At 1.0's current no grid above
+M6 could carry that within 2.5%. At 1.2's a stronger top grid might, which was not tried, and the item
+stays open in signoff/pending. The top's figures above come from
 scripts/ir_spread.py, the same analysis with the partition's pins cut at the M7 pitch (runs/ir_top.rst).
 
 The analysis takes 3 mW for each 256x64 SRAM and 2 mW for each 256x32, so these drops are estimates. A
@@ -275,27 +279,27 @@ Clock trunk layers
 ``make clock-layers`` and ``make handoff`` report the clock wire of each routed level by layer, split into
 trunk (from the clock pin down to the last buffer level and into the clock gates) and leaf (the nets that
 reach registers and SRAMs). The report fails when a trunk net has wire below M5 other than the short pieces
-that enter its pins, which must lie within 0.5 um of a pin of the net. The top (run clean_b), in um:
+that enter its pins, which must lie within 0.5 um of a pin of the net. The top (run clean_c), in um:
 
 .. code-block:: text
 
    class    nets        M1       M2       M3       M4       M5       M6       M7
-   trunk     356       0.0     15.4      7.1     29.2   1121.3   6241.6   4616.4
-   leaf      667       0.0   3612.9  14996.0  11912.0      0.0      0.0      0.0
-   trunk wire below M5 within 0.50 um of a pin: 51.75 um in 3418 pieces
+   trunk     394       0.0     16.6      7.5     30.8   1513.3   6641.8   4616.3
+   leaf      756       0.0   3903.9  13733.3  10789.8      0.0      0.0      0.0
+   trunk wire below M5 within 0.50 um of a pin: 54.93 um in 3828 pieces
    CLOCK LAYERS PASS: every trunk net lies on M5-M7 but for ways into its pins
 
-The partition (run clean_b) has 3645.2 um of trunk on M5 and 4235.0 um on M6, and 57.9 um below M5,
+The partition (run clean_c) has 3669.1 um of trunk on M5 and 4451.4 um on M6, and 63.6 um below M5,
 all of it within 0.5 um of a pin.
 
 .. figure:: images/ce_top_clock_trunk.png
 
-   Clock trunk wiring of ``ce_top`` (run clean_b), coloured by layer, with the partition and SRAM
+   Clock trunk wiring of ``ce_top`` (run clean_c), coloured by layer, with the partition and SRAM
    outlines. The pieces on M2 to M4 are the ways into the buffer pins.
 
 .. figure:: images/ce_part_clock_trunk.png
 
-   Clock trunk wiring of ``ce_part`` (run clean_b), coloured by layer, with the SRAM outlines.
+   Clock trunk wiring of ``ce_part`` (run clean_c), coloured by layer, with the SRAM outlines.
 
 Both pictures are generated by ``scripts/clock_picture.py`` from the trunk wires that
 ``scripts/clock_layers.tcl`` lists from the routed DEF, and ``make handoff`` draws them again for every
@@ -399,14 +403,17 @@ Each item stands in signoff/pending under the key given.
      - run
    * - ``ce_top:ir``
      - static IR drop of the top against its 2.5% share, by sign-off's own check, a fault of the tool
-     - 4.15% on VDD and 4.02% on VSS at the partitions' centres; 1.23% on VDD, 1.25% on VSS by the spread analysis
-       that stands in
-     - clean_b
-   * - ``ce_block:power_target``
-     - the release 1.1 target of at most 486.5 mW for the block at full rate, the project's own row
-     - 502.9 mW
-     - clean_b
+     - 2.79% on VDD and 2.70% on VSS at the partitions' centres; 1.15% on VDD, 0.77% on VSS by the spread analysis that
+       stands in
+     - clean_c
+   * - ``ce_part_placed_slack``
+     - the partition's setup as placed against the project's own 0 ps check, within the specification's
+       -45 ps
+     - -0.6 ps
+     - clean_c
 
 Sign-off's ir check joins each partition's current to the midpoints of its pin rectangles (section Power
-and bumps). The power target is missed by 16.4 mW (3.4%); it fell 1.8% against 1.0; 72% of a partition's power is in its SRAMs,
-which layout cannot change (release notes, Open items). Nothing else is open.
+and bumps). The power target of release 1.2 is met, 341.7 mW against at most 460.9 mW. The release run
+failed sign-off on the partition's mutants and on the record at both levels, and the top's levels check
+followed the partition's run; these were answered after the run (release notes, Sign-off status), and a
+whole run from those commits is still to be made.

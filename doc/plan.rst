@@ -148,7 +148,8 @@ partition  fakeram7_256x32 (8.36 x 42 um)          3      priors, one per RB
 That is 4 + 4 x 14 = 60 SRAMs. They are single-port with one cycle of read latency and 218 ps from clock to
 output in the typical view, which is the only view the kit has. Every SRAM sits behind ``sram_256x64`` or
 ``sram_256x32``. The wrappers carry our own simulation model, because the kit's model ORs a write into the old
-word, and they hold chip enable low while scan shifts.
+word, and they hold chip enable low while scan shifts. From release 1.2 each wrapper clocks its macro
+through a clock gate opened only by its requests (section Clock gating).
 
 Kalman engine
 -------------
@@ -331,8 +332,9 @@ Repair adds far more than that. In release 1.0, placement buffers for the 60 ps 
 tree and hold cells took the routed partition to 110,784 netlist cells and the routed top to 120,498, which
 is 563,634 for the block (run clean_a, run record Cells by class). In release 1.1 global placement keeps none
 of its early repair and setup repair sizes before it buffers, and the routed partition holds 85,005 netlist
-cells, the routed top 76,883 and the block 416,903 (376,125 as placed, run clean_b). The core was kept as
-1.0 sized it: the cell area fell from 14,724 to 13,619 um^2 in the partition, which leaves more room for
+cells, the routed top 76,883 and the block 416,903 (376,125 as placed, run clean_b). In release 1.2, with the
+SRAM clock gates, they are 86,857, 75,436 and 422,864 (379,475 as placed, run clean_c). The core was kept as
+1.0 sized it, and from release 1.2 it is held at that frozen outline rather than sized again from the netlist: the cell area fell from 14,724 to 13,619 um^2 in the partition, which leaves more room for
 decaps within the 62% target. The floorplan therefore sizes the core
 from the synthesized netlist, with every flop counted as its scan flop and an allowance g for the cell area
 that repair adds by the routed layout:
@@ -454,8 +456,8 @@ Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 LVT is used first, for flops, clock buffers and logic alike. Repair may use RVT and SLVT, and SLVT stays at or
-below 25% of the cells at each level. The routed partition has 13.57% SLVT cells and the routed
-top 2.98% (run clean_b; 14.2% and 5.0% in 1.0, run clean_a).
+below 25% of the cells at each level. The routed partition has 16.85% SLVT cells and the routed
+top 3.53% (run clean_c; 13.57% and 2.98% in 1.1, run clean_b; 14.2% and 5.0% in 1.0, run clean_a).
 
 Timing results
 ~~~~~~~~~~~~~~
@@ -471,27 +473,28 @@ Setup is read at SS and hold at FF, with extracted parasitics and the derates ab
      - hold WNS
      - run
    * - partition sign-off
-     - r10
-     - +20.1 ps
-     - +7.6 ps
-     - clean_b
+     - clean_c
+     - +4.1 ps
+     - +7.0 ps
+     - clean_c
    * - top sign-off, partitions as timing views
-     - r10
-     - +13.4 ps
-     - +10.2 ps
-     - clean_b
+     - clean_c
+     - +5.2 ps
+     - +9.4 ps
+     - clean_c
    * - top, the flow's final report
-     - r10
-     - +6.9 ps
-     - +10.6 ps
-     - clean_b
+     - clean_c
+     - +5.3 ps
+     - +9.9 ps
+     - clean_c
    * - flat over the four partitions, both modes
-     - r10
-     - +6.9 ps
-     - +7.7 ps
-     - clean_b
+     - clean_c
+     - +0.9 ps
+     - +7.2 ps
+     - clean_c
 
-In release 1.0 (run clean_a, layouts route_part_e and route_top_h) these were +21.5 and +7.8 ps,
+In release 1.1 (run clean_b, layout r10) these were +20.1 and +7.6 ps, +13.4 and +10.2 ps, +6.9 and
++10.6 ps, and +6.9 and +7.7 ps. In release 1.0 (run clean_a, layouts route_part_e and route_top_h) these were +21.5 and +7.8 ps,
 +22.5 and +8.7 ps, +19.5 and +8.8 ps, and +16.8 and +7.7 ps. Release 1.1 spends setup slack on fewer
 cells: setup repair sizes where 1.0 buffered, and the top's repair behind the tree no longer buffers.
 
@@ -528,44 +531,44 @@ trunk nets to other tracks through short M4 jogs beside crowded pins.
 =======================  =======  =======  =======  =============
 trunk wire (um)          M5       M6       M7       run
 =======================  =======  =======  =======  =============
-``ce_top``               1,121.3  6,241.6  4,616.4  clean_b
-``ce_part``              3,645.2  4,235.0           clean_b
+``ce_top``               1,513.3  6,641.8  4,616.3  clean_c
+``ce_part``              3,669.1  4,451.4           clean_c
 =======================  =======  =======  =======  =============
 
-Below M5 the trunk has 61.5 um at the top and 58.7 um in a partition, all of it within 0.5 um of a pin. The
+Below M5 the trunk has 54.9 um at the top and 63.6 um in a partition, all of it within 0.5 um of a pin
+(run clean_c). The
 trunk-layer report fails on any other trunk wire below M5.
 
 .. figure:: images/ce_top_clock_trunk.png
 
-   Clock trunk of ``ce_top`` by layer (run clean_b), with the partition and soft SRAM outlines.
+   Clock trunk of ``ce_top`` by layer (run clean_c), with the partition and soft SRAM outlines.
 
 Clock budgets
 ~~~~~~~~~~~~~
 
 All figures are at SS with the late derate. Insertion runs from the ``core_clk`` pin to the clock pin of every
-flop and SRAM. The flat figures are from the top with its four partitions, on the layouts of route_top_h
-and route_part_e.
+flop and SRAM. The flat figures are from the top with its four partitions, on the layouts of run clean_c.
 
 =========================================  ========  ======  =========================  =============
 budget                                     owner     ps      as built                   run
 =========================================  ========  ======  =========================  =============
-pin to partition clock pin                 top       200     172.4 to 173.6             r10
-partition clock pin to any sink            ce_part   400     342.2 to 392.0             clean_b
+pin to partition clock pin                 top       200     175.3 to 175.7             clean_c
+partition clock pin to any sink            ce_part   400     311.5 to 361.7             clean_c
 margin                                               40
-insertion, at most                                   640     587.7, flat                clean_b
-skew among one partition's sinks           ce_part   60      49.8                       clean_b
+insertion, at most                                   640     543.4, flat                clean_c
+skew among one partition's sinks           ce_part   60      50.1                       clean_c
 clock pin arrival, copy to copy            top       20      0.5                        route_top_h
 top sinks against the partitions' mean     top       +-60    not measured on its own
-skew over the whole block, at most                   120     77.0, flat                 clean_b
+skew over the whole block, at most                   120     60.4, flat                 clean_c
 top port registers against their mean      top       +-45    not measured on its own
 =========================================  ========  ======  =========================  =============
 
 A partition's sinks then lie within 40 ps of the partitions' common mean, and the top's sinks within 60 ps of
-it, so the whole block stays inside 120 ps. The flat skew is 56.6 ps at TT and 45.5 ps at FF (run clean_b; 61.3 and 49.4 ps in 1.0).
+it, so the whole block stays inside 120 ps. The flat skew is 44.9 ps at TT and 38.1 ps at FF (run clean_c; 56.6 and 45.5 ps in 1.1, 61.3 and 49.4 ps in 1.0).
 
 Transition is at most 45 ps at every pin of the clock tree (buffers, gates and clock pins) at every corner and
-mode, and the tree is built to meet it at SS. The worst is 41.6 ps at SS, flat over both levels
-(run clean_b; 43.0 ps in 1.0). After global route's timing repair each clock net whose worst pin the
+mode, and the tree is built to meet it at SS. The worst is 40.1 ps at SS, flat over both levels
+(run clean_c; 41.6 ps in 1.1, 43.0 ps in 1.0). After global route's timing repair each clock net whose worst pin the
 global routes read over its target at SS gets the next larger clock buffer: 41 ps at the top, where
 routing added up to 3.7 ps to a trunk net on M7, and 45 ps in the partition, where routing came out
 below the global routes (runs/cells_b.rst, section Clock slew once routed). Data transition is at
@@ -605,9 +608,18 @@ The crossings are the slot level and the two resets. Each has a ``set_max_delay`
 Clock gating
 ------------
 
-Clock gates are ICG cells instantiated only through ``clock_gate``, with the test enable tied to
+Register clock gates are ICG cells instantiated only through ``clock_gate``, with the test enable tied to
 ``scan_en | test_mode``. The lanes and engines are gated by activity and the write data registers by their
 write enables.
+
+From release 1.2 each SRAM wrapper also clocks its macro through an ICG of its own, whose enable is the
+macro's request, a read or a write with ``scan_en`` low, and whose test enable is tied low. Both macro views
+charge 1.345 pJ on every clock edge whether chip enable is high or not, so an ungated macro costs about
+3 mW at 1105.92 MHz. The workload requests a grid macro in 12.5% of the cycles at full rate, a state or
+prior macro in 11.1% and a soft macro in 18.8% (run record SRAM enable counts), which put the saving at
+about 156 mW for the block. The requests come from registers, so the gates' clock-gating checks keep over
+200 ps after the tree (run g1). The gates are checked by ``make gating-test`` (Project checks, section
+SRAM clock gates).
 
 Scan
 ----
@@ -638,7 +650,7 @@ u_part3    SE        R180
 
 .. figure:: images/ce_top_routed.png
 
-   The routed top (run r10) with the partitions' outlines and the spine between them.
+   The routed top (run clean_c) with the partitions' outlines and the spine between them.
 
 Die size
 ~~~~~~~~
@@ -693,7 +705,7 @@ Both SRAM rows sit on the 48 nm M4 track pitch, which puts the SRAM pins on trac
 
 .. figure:: images/ce_part_routed.png
 
-   The routed partition in the R0 orientation (run r10), with the grid SRAMs along the north edge,
+   The routed partition in the R0 orientation (run clean_c), with the grid SRAMs along the north edge,
    the prior and state SRAMs along the south edge and the signal pins on the east edge.
 
 Pins
@@ -741,9 +753,9 @@ to the partition pins and to the top's own cells). The partition's share is smal
 fed from the top's M7 straps all over its area, so its current travels only a short way down the stack.
 
 The analysis takes 3 mW per 256x64 and 2 mW per 256x32 at full rate, with the logic's power from the
-workload run on the routed netlist. A partition draws 115.1 mW, about 2.8 W/mm^2 over its area, and the
-whole block 502.9 mW, of which the four partitions take 460.2 mW (run clean_b; in 1.0, 117.1 mW
-and 512.1 mW, run clean_a).
+workload run on the routed netlist. With the SRAM clock gates of release 1.2 a partition draws 77.2 mW,
+about 1.9 W/mm^2 over its area, and the whole block 341.7 mW, of which the four partitions take 308.8 mW
+(run clean_c; in 1.1, 115.1 mW and 502.9 mW, run clean_b; in 1.0, 117.1 mW and 512.1 mW, run clean_a).
 
 Partition grid
 ~~~~~~~~~~~~~~

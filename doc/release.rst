@@ -1,6 +1,139 @@
 Sodalite-CE release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 clocks each of the 60 SRAMs through a clock gate that only its own reads and writes open, to
+bring the block's power under its target. It is built from the RTL frozen at commit cce260f, the commit of
+that change, on the outline, floorplan and limits of 1.1, with the testbench held to its locked copy. The
+function does not change: the model, the cases and the locked testbench are as they were. Its figures come
+from ``make signoff`` on a fresh clone of commit 9b07ac5 with an empty build folder (run clean_c,
+runs/clean_c.rst). The commits after 9b07ac5 add the SRAM clock check to the partition's sign-off as an
+extra bench, let the project's clock check count the gated SRAM pins apart in shift mode, and record the
+run's figures; none changes an input of the layout.
+
+Release 1.2 is not signed off. In its release run the partition gave SIGNOFF FAIL on two checks, mutants
+(83.3% against 85%, one survivor that only changes an SRAM's clock while it is idle) and record (the
+partition's cell area recorded from a trial on a wider core), and the top gave SIGNOFF FAIL on levels
+(the partition's run) and record, with its static IR drop open on the tool row. Both faults were fixed
+after the run without a change to the layout: the SRAM clock check joined sign-off as the partition's
+extra bench (run mut_part_d caught the survivor, 86.7%), and runs/signoff.csv holds the run's own figures.
+A whole run of both levels from those commits was not made in this release. The power target is met
+at 341.7 mW, and the cell target at 379,475 cells as placed.
+
+Changes
+~~~~~~~
+
+- RTL: each SRAM wrapper clocks its macro through an ICG whose enable is the macro's request, a read or
+  a write while ``scan_en`` is low, with its test input tied low (interface specification, section SRAM
+  clocks). Neither reset nor ``test_mode`` opens it, and scan shift holds it shut.
+- Tests: ``make gating-test`` counts every macro's clock edges against its requests in every run of the
+  system testbench and in the partition unit bench, and fails on an idle macro that is clocked or a
+  requested one that is not. Two wrong wrappers must fail it. It also prints the enable counts of the
+  workload (run record SRAM enable counts).
+- Floorplan: the partition core is held at the outline frozen with the RTL, since the gates and their tie
+  cells made the netlist's estimate 0.27 um wider than the die goal allows.
+- Top layout: repair buffers behind the tree are padded two sites a side, so the input stream's hold
+  buffers no longer pile up at the parser's port registers, where detailed routing did not converge. A
+  clock leaf whose sinks straddle a macro, and a trunk branch that the largest buffer cannot drive within
+  the target, are split after global route.
+- Routed ECO: the slew repair on the extracted routed layout counts a pin from 5% below the limit (10% at
+  the top), repeats while any pin is over, and a last round repairs setup by sizing and swaps if the
+  extracted layout misses it. The scan reorder finds a chain's output buffer back from its port.
+
+The saving is the macro views' clock-edge energy. Both views charge 1.345 pJ on every rising and falling
+clock edge whether the macro is enabled or not, and the gates take away the edges of the idle cycles.
+A memory whose own views charge less while disabled would save less. The saving is judged from these
+views, which are abstract and typical-only, so the power figures are estimates.
+
+Results against 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (clean_b)
+     - 1.2 (clean_c)
+   * - power at full rate, block (target at most 460.9 mW)
+     - 502.9 mW
+     - 341.7 mW
+   * - power at full rate, partition
+     - 115.05 mW
+     - 77.20 mW
+   * - the partition's SRAMs: Liberty power and the stated 39 mW
+     - 43.50 + 39 mW
+     - 6.04 + 39 mW
+   * - cells of the block as placed (target at most 418,500)
+     - 376,125
+     - 379,475
+   * - cells of the block as routed
+     - 416,903
+     - 422,864
+   * - setup and hold, sign-off, partition
+     - +20.1 ps, +7.6 ps
+     - +4.1 ps, +7.0 ps
+   * - setup and hold, sign-off, top
+     - +13.4 ps, +10.2 ps
+     - +5.2 ps, +9.4 ps
+   * - flat timing over the hierarchy, setup at SS and hold at FF
+     - +6.9 ps, +7.7 ps
+     - +0.9 ps, +7.2 ps
+   * - clock insertion, skew and slew, flat
+     - 587.7 ps, 77.0 ps, 41.6 ps
+     - 543.4 ps, 60.4 ps, 40.1 ps
+   * - mutants, partition, all and control
+     - 86.7%, 95.0%
+     - 83.3%, 95.0% (86.7% with the SRAM check as extra bench, run mut_part_d)
+   * - ``make signoff`` on a fresh clone
+     - 2 h 52 min
+     - 2 h 36 min
+
+The power split from sign-off's power check (TT, locked workload, mW) is in runs/clean_c.rst, section
+Power.
+
+Sign-off status
+~~~~~~~~~~~~~~~
+
+Run clean_c (runs/clean_c.rst) gave, in order:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ce_part (not signed off): 27 passed; failed: mutants, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ce_top (not signed off): 27 passed; failed: levels, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Every other sign-off check passed at both levels. The mutant miss is answered by the SRAM clock check as
+an extra bench (commit 27f1fe9, run mut_part_d), the record misses by the run's own figures in
+runs/signoff.csv, and the top's levels check follows the partition's run. Of the project checks in the same run, the clock check failed in shift mode, where it found the SRAM
+clock pins stopped by their gates as the specification asks; it counts them apart since commit 2c72e34
+and then passes on the run's partition. Every other project check passed.
+
+Open items
+~~~~~~~~~~
+
+- ``ce_top:ir`` stays in signoff/pending with a reason that starts with ``tool:``, tried again at this
+  release. ``scripts/ir_spread.py`` stands in.
+- ``ce_part_placed_slack``, the project's own row: the partition places at -0.6 ps on the frozen outline.
+- The power target of release 1.1 is met, and its row ``ce_block:power_target`` has left signoff/pending.
+- Not done in this release: the partition's minimum input budget derived from the top's launch at FF; its
+  ports still count from 0 ps.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Margins are thin: the partition's sign-off setup is +4.1 ps and its flow setup +0.8 ps; the partition
+  places at -0.6 ps. On the trials' 0.27 um wider core it placed at +27.3 ps, and the layouts change
+  widely with small changes of their inputs (runs/gates_c.rst).
+- In the partition, one round of the routed slew repair took setup to -45.6 ps, and the routed setup
+  round brought it back to +0.8 ps by sizing on 67 nets.
+- The SRAM clock check in the models counts for sign-off's mutants everywhere but at ``--release``,
+  where the partition would read 83.3%.
+- The savings rest on the SRAMs' abstract views, which charge the same clock-pin energy whether a macro
+  is enabled or not.
+- Sign-off's DRC samples windows.
+
+
 Release 1.1
 -----------
 

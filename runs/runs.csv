@@ -99,3 +99,24 @@ rec_top,2026-12-25,ce_top,sign-off (part),76883,13.4,0,10.2,,,207865,"r10's top,
 checks_b,2026-12-25,ce_top,project checks,,6.9,0,7.7,,,,"project checks on r10 in the working tree: flat timing, clocks (587.7 ps, skew 77.0 ps, slew 41.6 ps), SLVT 13.57%/2.98%, utilization 56.7%, channels 10.82 um, spread IR 1.23%/1.25%, IR sum 1.60%/1.60%, four-state all pass"
 clean_b,2026-12-25,ce_part,sign-off,85005,20.1,0,7.6,0,0,39830,"make signoff on a fresh clone of 1f4f73d (r10): SIGNOFF PASS, 29 checks, power 115.05 mW"
 clean_b,2026-12-25,ce_top,sign-off,76883,13.4,0,10.2,0,0,207865,"same run: SIGNOFF OPEN, 29 checks pass, ir open (tool row) at 4.15% VDD and 4.02% VSS; block power 502.9 mW; record passes"
+g1,2026-12-26,ce_part,GDS,90254,15.1,0,7.0,0,0,39880,"make layout on the gated SRAMs (cce260f): placed +27.3 ps, SRAM gate checks +219.6 ps after the tree; core 0.27 um wider than the frozen outline"
+g1_part_power,2026-12-26,ce_part,sign-off power,90254,,,,,,,"g1's partition, signoff --only power: 77.90 mW (1.1: 115.05 mW)"
+g1,2026-12-26,ce_top,detailed route,,,,,,32,,"g1's top: detailed routing never converged (27 to 69 violations over 40 iterations) where 971 BUFx2 stood on 250 um2 at the in_parser port registers"
+tA1,2026-12-26,ce_top,global route,,,,,16112,,,"repair buffers padded 1 site after global route only: 58,252 nets rerouted, GRT-0232"
+tB1,2026-12-26,ce_top,global route,,,,,3989,,,"padded 1 site behind the tree and after global route: 1,931 edges over"
+tC1,2026-12-26,ce_top,global route,,,,,44270,,,"padded 2 sites behind the tree and after global route: GRT-0232; behind the tree alone 3 tracks over and 79 slew buffers"
+tA2,2026-12-26,ce_top,global route,,,,,2551,,,"g1's CTS and global route again at 4 threads: the same 2,150 slew buffers and overflow"
+tC2,2026-12-26,ce_top,global route,,,,,1158,,,"padded 3 sites behind the tree: 2,169 edges over on the first route, 10,132 slew buffers"
+tA3,2026-12-26,ce_top,global route,,,,,4,,,"padded 2 sites behind the tree: 3,801 hold and 79 slew buffers; a leaf round soft SRAM 0 at 64.4 ps"
+tA4,2026-12-26,ce_top,GDS,79233,39.1,0,9.0,0,0,207865,"tA3 with leaves cut at a macro's gap (six leaves): routed with no violation"
+tB5,2026-12-26,ce_top,GDS,,39.1,0,9.0,0,0,207865,"tA4 routed again with the routed slew repair repeated: no pin over its limit after the second round"
+rec_part_c,2026-12-26,ce_part,sign-off (part),90254,20.4,0,7.2,,,39880,"g1's partition, signoff --only with --record: 11 checks pass, 77.90 mW; die 40,749 um2 over the 40,700 goal"
+rec_top_c,2026-12-26,ce_top,sign-off (part),79233,40.0,0,8.9,,,207865,"tA4's top, signoff --only with --record: 10 checks pass, electrical fails on one pin at 60.76 ps; own power 33.58 mW"
+tB6,2026-12-26,ce_top,GDS,,38.9,0,9.0,0,0,207865,"tB5 with the routed slew repair counting from 5% below the limit: electrical still fails at 60.76 ps in sign-off, 56.58 ps in the flow's extraction"
+tC7,2026-12-26,ce_top,GDS,,-2.0,-2.0,8.2,0,0,207865,"the top on the frozen outline (clean_c start 2's placement) with the scan reorder fix; a trunk net at 49.5 ps on the global routes, split in the second global route; routed -2.0 ps"
+tC8,2026-12-26,ce_top,GDS,,6.8,0,8.2,0,0,207865,"tC7 with the routed setup ECO: two nets changed, +6.8 ps setup, +8.2 ps hold; the release run repeats this top"
+clean_c,2026-12-26,ce_part,sign-off,86857,4.1,0,7.0,0,0,39830,"make signoff on a fresh clone of 9b07ac5 (sixth start): SIGNOFF FAIL on mutants (83.3%) and record (cell area); 27 checks pass; power 77.20 mW"
+clean_c,2026-12-26,ce_top,sign-off,75436,5.2,0,9.4,0,0,207865,"same run: SIGNOFF FAIL on levels and record, ir open (tool row) at 2.79% VDD and 2.70% VSS; block power 341.7 mW; 2 h 36 min, exit 2"
+mut_part_c,2026-12-26,ce_part,sign-off (part),,,,,,,,"bench, coverage, mutants with the wrapper check as extra bench: survivor 16 not caught, since mutant runs flatten the wrappers"
+mut_part_d,2026-12-26,ce_part,sign-off (part),,,,,,,,"bench, coverage, mutants with the SRAM-model check as extra bench: survivor 16 caught, 26 of 30 (86.7%), 19 of 20 control"
+clocks_part_c,2026-12-26,ce_part,project checks,,,,,,,,"clock check with SRAM pins behind their gates counted apart in shift, on clean_c's partition: 6 sessions pass"
