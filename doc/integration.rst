@@ -416,4 +416,4 @@ Sign-off's ir check joins each partition's current to the midpoints of its pin r
 and bumps). The power target of release 1.2 is met, 341.7 mW against at most 460.9 mW. The release run
 failed sign-off on the partition's mutants and on the record at both levels, and the top's levels check
 followed the partition's run; these were answered after the run (release notes, Sign-off status), and a
-whole run from those commits is still to be made.
+whole partition sign-off from those commits on the release layouts passes (run part_d), while the top has not been run again.

@@ -19,7 +19,7 @@ partition's cell area recorded from a trial on a wider core), and the top gave S
 (the partition's run) and record, with its static IR drop open on the tool row. Both faults were fixed
 after the run without a change to the layout: the SRAM clock check joined sign-off as the partition's
 extra bench (run mut_part_d caught the survivor, 86.7%), and runs/signoff.csv holds the run's own figures.
-A whole run of both levels from those commits was not made in this release. The power target is met
+A whole partition sign-off from commit 1893638 on the release run's layouts then gave SIGNOFF PASS (run part_d); the top was not run again, and a whole run of both levels from those commits was not made in this release. The power target is met
 at 341.7 mW, and the cell target at 379,475 cells as placed.
 
 Changes
@@ -107,7 +107,8 @@ Every other sign-off check passed at both levels. The mutant miss is answered by
 an extra bench (commit 27f1fe9, run mut_part_d), the record misses by the run's own figures in
 runs/signoff.csv, and the top's levels check follows the partition's run. Of the project checks in the same run, the clock check failed in shift mode, where it found the SRAM
 clock pins stopped by their gates as the specification asks; it counts them apart since commit 2c72e34
-and then passes on the run's partition. Every other project check passed.
+and then passes on the run's partition and on the top flat over its partitions. Every other project
+check passed.
 
 Open items
 ~~~~~~~~~~

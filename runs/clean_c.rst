@@ -152,7 +152,15 @@ Two checks failed, and both were fixed after the run without a change to the lay
   rows now hold this run's figures (commit 1893638).
 
 Run part_d then ran the whole partition sign-off again from commit 1893638 on this run's layouts:
-it was started at 04:24 beside the release run and had not ended when this record was written.
+it was started at 04:24 beside the release run and ended at 05:59 with
+
+.. code-block:: text
+
+   PASS  mutants      all: 86.667 % (at least 85), 26 of 30 caught; control: 95 %, 19 of 20 caught
+   PASS  record       15 of 15 items passed
+   SIGNOFF PASS ce_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top was not run again after it, so its levels and record checks have not been seen to pass.
 
 Top sign-off
 ------------
@@ -217,7 +225,8 @@ The project checks of ``make signoff`` (doc/checks.rst) on clean_c's layouts:
 The clock check's failures are the SRAM clock gates doing what the specification asks: in shift mode
 ``scan_en`` holds every SRAM's gate shut, so its clock pin has no arrival. The check now counts an SRAM
 clock pin behind a clock gate as stopped in shift mode (commit 2c72e34). On this run's partition it
-then passed all six sessions, with the 14 pins reported apart (run clocks_part_c).
+then passed all six sessions, with the 14 pins reported apart (run clocks_part_c), and on the top flat
+over its partitions all six too, with the 60 pins apart (run clocks_top_c).
 
 Power
 -----

@@ -120,3 +120,5 @@ clean_c,2026-12-26,ce_top,sign-off,75436,5.2,0,9.4,0,0,207865,"same run: SIGNOFF
 mut_part_c,2026-12-26,ce_part,sign-off (part),,,,,,,,"bench, coverage, mutants with the wrapper check as extra bench: survivor 16 not caught, since mutant runs flatten the wrappers"
 mut_part_d,2026-12-26,ce_part,sign-off (part),,,,,,,,"bench, coverage, mutants with the SRAM-model check as extra bench: survivor 16 caught, 26 of 30 (86.7%), 19 of 20 control"
 clocks_part_c,2026-12-26,ce_part,project checks,,,,,,,,"clock check with SRAM pins behind their gates counted apart in shift, on clean_c's partition: 6 sessions pass"
+clocks_top_c,2026-12-26,ce_top,project checks,,,,,,,,"clock check with SRAM pins behind their gates counted apart in shift, flat on clean_c's top: 6 sessions pass, 60 pins apart"
+part_d,2026-12-26,ce_part,sign-off,86857,4.1,0,7.0,0,0,39830,"whole partition sign-off from 1893638 on clean_c's layouts: SIGNOFF PASS, 29 checks, mutants 86.7% with the SRAM-model check as extra bench, record passes"

@@ -32,7 +32,7 @@ the routed DEF by scripts/layout_image.tcl (`make part-route-image top-route-ima
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| partition sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL in `clean_c` on mutants (83.3%, one survivor that only the SRAM clock check sees) and record (cell area against a trial's estimate), 27 checks pass; both answered after the run without a change to the layout (the SRAM clock check as sign-off's extra bench, run `mut_part_d`, 86.7%; the run's own figures in runs/signoff.csv), and no whole run was made since | `clean_c`, `part_d` |
+| partition sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL in `clean_c` on mutants (83.3%, one survivor that only the SRAM clock check sees) and record (cell area against a trial's estimate), 27 checks pass; both answered after the run without a change to the layout (the SRAM clock check as sign-off's extra bench, 86.7%; the run's own figures in runs/signoff.csv); the whole partition sign-off from commit 1893638 on `clean_c`'s layouts then gave SIGNOFF PASS, 29 checks | `clean_c`, `part_d` |
 | top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL in `clean_c` on levels (the partition's run) and record (figures from a trial top), 27 checks pass, ir open on the tool row | `clean_c` |
 | setup at SS / hold at FF, sign-off | slack >= 0 | +4.1 / +7.0 ps partition, +5.2 / +9.4 ps top | `clean_c` |
 | placed setup at SS with OCV and aging derates | WNS >= -45 ps | -0.6 ps partition (below the project's own 0 ps check, listed in signoff/pending), +64.3 ps top | `clean_c` |
@@ -75,7 +75,7 @@ What is still open is listed in signoff/pending:
 - `ce_top:ir`, a fault of the tool, tried again at this release and still open. Sign-off's ir check joins each partition's whole current to the midpoint of each of its M6 supply pin rectangles, so the current runs up to 107 um along the partition's own 0.288 um pins to its centre line, where the physical partition draws it through all 700 crossings with the top's M7 straps. It reads 2.79% on VDD and 2.70% on VSS (run `clean_c`; 4.15% and 4.02% in 1.1, when the partitions drew a third more current). In its place, `scripts/ir_spread.py` (`make check-ir-spread`) runs the same analysis with the partition's pins cut at the M7 pitch, and the IR-sum check takes the top's figures from it.
 - `ce_part_placed_slack`, the project's own row: the partition places at -0.6 ps setup on the frozen outline, inside the specification's placed target of -45 ps, and meets setup behind the tree and once routed.
 
-Release 1.2 is not signed off until one whole `make signoff` from the fixed commits gives SIGNOFF PASS at the partition and leaves only the tool row open at the top. That run was not made in this release.
+Release 1.2 is not signed off: the partition's whole sign-off passes on the release layouts (run `part_d`), but the top has not been run again since, so its levels and record checks, which failed in `clean_c` only because of the partition's run and the trial figures, have not been seen to pass. One whole `make signoff` from the current commit is the next step.
 
 ## Layout of the repository
 
