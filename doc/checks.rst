@@ -173,7 +173,9 @@ A sink with no clock arrival fails the session, with one exception. In ``shift``
 holds every SRAM's own clock gate shut, so an SRAM clock pin that a clock gate drives, directly or
 through the tree's buffers, is counted as stopped by its gate and reported apart. Run clean_c's own
 check step failed on the 14 SRAM clock pins of each partition in shift mode before this exception was
-written; no case in tests/cases yet gives the exception an SRAM that a gate does not drive.
+written. The self-test case ``clock_gated_sram`` gives the exception two SRAMs that ``scan_en`` stops in
+shift, one behind a clock gate and one behind a plain AND gate: the first is counted as stopped, and the
+check must fail on the second alone.
 
 A flop on the falling edge is measured at its falling arrival. The kit's clock gate has a falling
 arc whose condition turns off its default arc, so a gate that ``SE`` holds open would pass no rising
@@ -292,6 +294,9 @@ copy.
    * - clock tree
      - ``clock_checks/``
      - a sink behind four more buffers and a loaded leaf net
+   * - clock tree, shift mode
+     - ``clock_gated_sram/``
+     - an SRAM clock that an AND gate, not a clock gate, stops in shift
    * - flat timing
      - ``flat_timing/``
      - a 60 ps clock on four partition copies

@@ -76,6 +76,12 @@ expect_fail clock_checks "skew .* over 120.0 ps" \
   env CHECK_LEVEL=ce_part PART_NETLIST=$cases/clock_checks/ce_part.v PART_SPEF=$cases/clock_checks/ce_part.spef \
   CHECK_SDC_DIR=$cases/clock_checks sta -no_splash -threads 4 -exit scripts/clock_checks.tcl
 
+# In shift mode an SRAM clock pin that scan_en stops counts as stopped only behind a clock gate:
+# the case's gated SRAM is counted apart, and its SRAM behind a plain AND gate must fail
+expect_fail clock_gated_sram "shift: 1 sinks have no clock arrival, such as u_ungated_ram/clk" \
+  env CHECK_LEVEL=ce_part PART_NETLIST=$cases/clock_gated_sram/ce_part.v PART_SPEF=$cases/clock_gated_sram/ce_part.spef \
+  CHECK_SDC_DIR=$cases/clock_gated_sram sta -no_splash -threads 4 -exit scripts/clock_checks.tcl
+
 expect_fail flat_timing "setup slack -" \
   env CHECK_LEVEL=ce_top PART_NETLIST=$cases/flat_timing/ce_part.v TOP_NETLIST=$cases/flat_timing/ce_top.v \
   PART_SPEF=$cases/flat_timing/ce_part.spef TOP_SPEF=$cases/flat_timing/ce_top.spef \
