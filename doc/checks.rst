@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command judges most of the targets of each level. The rest are measured by our own
+The sign-off command judges most of the targets of each level. The rest are measured by the project's own
 scripts, which read the netlists, layouts and reports that the flow and sign-off leave in build/.
 Every script prints what it measured and a verdict line with PASS or FAIL, and exits non-zero on a
 failure. A script that cannot read an input, finds nothing to measure, crashes or runs out of time
@@ -150,7 +150,7 @@ an unknown reset fires.
 
 With ``rtl``, a file named on the command line replaces the RTL file of the same name. With
 ``netlist``, the synthesized netlists of both levels (``TOP_NETLIST``, ``PART_NETLIST``) run with the
-kit's cell models and our SRAM models. Routed netlists can take their place. Their chains are
+kit's cell models and the project's SRAM models. Routed netlists can take their place. Their chains are
 stitched, so ``scan_out`` carries the last flop of a chain, and ``FOURSTATE_STITCHED=1`` leaves it
 out of the judgement.
 
@@ -433,7 +433,7 @@ the macros' Liberty views. The figures are recorded in the run record SRAM enabl
 
 The check leaves out the following:
 
-- It runs on the RTL with our model of the kit's clock gate, not on the synthesized or routed
+- It runs on the RTL with the project's model of the kit's clock gate, not on the synthesized or routed
   netlists. The timing of the gate's enable and of its clock path is judged by sign-off.
 - The simulator runs in two states, so an unknown request is not seen.
 - The system testbench ties ``scan_en`` and ``test_mode`` low, and the unit bench raises them only

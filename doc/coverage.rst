@@ -119,7 +119,7 @@ Unit tests for the survivors
 - Top testbench (``tests/unit/ce_top``). From the cycle after the tile sequencer sees a claim until the bank
   is full, the loading bank must not be shown empty.
 
-We applied each survivor to a copy of the RTL in the build folder and saw the test named in the table fail on
+Each survivor was applied to a copy of the RTL in the build folder and the test named in the table was seen to fail on
 it. The stale-beat check of the partition testbench was seen to fail on a copy whose smoother sequence keeps
 running through reset, where output beats of the old tile appeared 21 cycles after the reset ended.
 
@@ -184,6 +184,6 @@ Mutants that survive
    * - ``ce_top``
      - Bit 4 of the third partial product of the reciprocal stuck at 1 (``xf_recip``)
      - Nothing. The mutant is equivalent, and no test can fail on it.
-     - It adds at most 2^16 to the sum M T^2 - 1, whose quotient is taken from bit 35. We enumerated all 2^17
-       mantissas of the forward filter's reciprocal, and the low 35 bits of the sum stay at least 321,889
+     - It adds at most 2^16 to the sum M T^2 - 1, whose quotient is taken from bit 35. Over all 2^17 mantissas of the
+       forward filter's reciprocal, enumerated, the low 35 bits of the sum stay at least 321,889
        below the carry into bit 35, so the reciprocal never changes.

@@ -41,7 +41,7 @@ die centre. The trunk-layer report and the pictures below show it.
 The stream port budgets (360 ps on ``s_axis_*``, 405 ps on ``m_axis_*``) count from the mean clock arrival
 at the block's registers. That reference is the arrival midway between early and late, averaged over every
 ``core_clk`` register and SRAM of the block, the four partitions included. The chip's tree must deliver
-``core_clk`` to the fabric's and the detector's port registers that much later than to our ``core_clk``
+``core_clk`` to the fabric's and the detector's port registers that much later than to this block's ``core_clk``
 pin. A chip tree that misses this takes the difference out of the stream budgets.
 
 .. list-table::
@@ -154,7 +154,7 @@ order, with every flop by instance name, is in the hand-off's chain lists.
 Power and bumps
 ---------------
 
-We assume a flip-chip bump array over the whole die with 16 um pads. VSS bumps sit at (24.2 + 50i,
+The analysis assumes a flip-chip bump array over the whole die with 16 um pads. VSS bumps sit at (24.2 + 50i,
 24.2 + 50j) um and VDD bumps at (49.2 + 50i, 49.2 + 50j) um. The analysis feeds only the pads that lie
 wholly on the 522.3 x 401.8 um outline frozen with the RTL: 80 for VSS and 70 for VDD.
 

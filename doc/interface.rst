@@ -260,7 +260,7 @@ went in.
 Number formats and arithmetic
 -----------------------------
 
-We use two formats for variances. uf16 is the stored format: exponent e in [15:10], fraction f in [9:0],
+Variances use two formats. uf16 is the stored format: exponent e in [15:10], fraction f in [9:0],
 value (1 + f/1024) 2^(e-48), and e = 0 is zero. xf is the working format inside the engines: an 18-bit
 mantissa M with its leading one at bit 17, and an exponent E, value (M / 2^17) 2^E, with M = 0 for zero. P
 spans about 2^21 within one tile, from a fresh prior to a converged tap, so every stored P carries its own

@@ -147,7 +147,7 @@ partition  fakeram7_256x32 (8.36 x 42 um)          3      priors, one per RB
 
 That is 4 + 4 x 14 = 60 SRAMs. They are single-port with one cycle of read latency and 218 ps from clock to
 output in the typical view, which is the only view the kit has. Every SRAM sits behind ``sram_256x64`` or
-``sram_256x32``. The wrappers carry our own simulation model, because the kit's model ORs a write into the old
+``sram_256x32``. The wrappers carry the project's own simulation model, because the kit's model ORs a write into the old
 word, and they hold chip enable low while scan shifts. From release 1.2 each wrapper clocks its macro
 through a clock gate opened only by its requests (section Clock gating).
 
@@ -251,7 +251,7 @@ Sizing parameter LANES
 ----------------------
 
 ``LANES`` sets the number of estimation lanes per partition, with one engine per two lanes. It is a constant
-of the package, and its legal values are 2 and 4. The requirements planned 4 and accept 2. We build
+of the package, and its legal values are 2 and 4. The requirements planned 4 and accept 2. The block is built with
 ``LANES`` = 2, chosen from the first synthesis as the value whose partition count comes nearest the planned
 62,000 cells, with no level over the 110,000 synthesized cells that sign-off can hold on one level.
 
@@ -624,7 +624,7 @@ SRAM clock gates).
 Scan
 ----
 
-We use full scan with SDFH flops, which have QN only, so the chains invert. Flops are swapped after the
+The design uses full scan with SDFH flops, which have QN only, so the chains invert. Flops are swapped after the
 floorplan and stitched by placement location after the first global placement. There are eight chains in
 each partition and eight in the top, the last of them for the three ``rt_clk`` flops. At the top the chains
 are stitched again after the clock tree with the flops of one clock leaf together, which saves hold cells on
@@ -655,7 +655,7 @@ u_part3    SE        R180
 Die size
 ~~~~~~~~
 
-Channels between partitions, and between a partition and the die edge, are at most 12 um. We take 5.4 um at
+Channels between partitions, and between a partition and the die edge, are at most 12 um. The floorplan takes 5.4 um at
 the die edge and 10.8 um for the centre channel, which carries the east and west pins to the spine. Both are
 whole numbers of row pairs. For a partition of width W and height H:
 
@@ -801,7 +801,7 @@ second M9 strap of a net 3.2 or 4 um from the first, so the three straps under a
 Bumps
 ~~~~~
 
-We assume a flip-chip bump array with 16 um pads on a 50 um pitch for each net. VSS bumps sit at
+The analysis assumes a flip-chip bump array with 16 um pads on a 50 um pitch for each net. VSS bumps sit at
 (24.2 + 50i, 24.2 + 50j) um and VDD bumps at (49.2 + 50i, 49.2 + 50j) um, centred on the M9 strap columns of
 their net. Only the pads that lie wholly on the die are fed: 80 for VSS and 70 for VDD. The feed points
 for the IR analysis lie on each of the three M9 straps under a pad, at the pad's centre and 7 um either side,

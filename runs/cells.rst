@@ -292,7 +292,7 @@ Placement and setup buffers
 
 This is the largest class at both levels. In the partition every one of them comes from the
 first repair pass of timing-driven global placement, which adds 28% to the cell area, and no
-later step adds more. We ran that global placement again from route_part_e's database with one
+later step adds more. That global placement was run again from route_part_e's database with one
 change at a time:
 
 .. list-table::
@@ -401,7 +401,7 @@ stream, from the same minimum delay of 0 at the fabric port. Both come from the 
 budgets rather than from the logic. Hold across the partition boundary must be met on one side
 or the other, and flat timing is the judge, so moving these cells is a change of budget and was
 not tried. At the fabric port only a minimum delay stated for the fabric's own launch register
-could shorten these chains, and we have no such figure.
+could shorten these chains, and no such figure exists.
 
 The SRAMs have a typical view only, with an early derate of 0.90, and their inputs take 96 hold
 cells in the partition and 417 at the top.
@@ -423,7 +423,7 @@ The top's setup repair after legalization (``flow/ce_top/place_repair.tcl``) run
 detailed placement stage, where the flow applies no dont-use list, and it sizes 26,244 cells
 down. route_top_c holds 22,643 cells of kinds that ``DONT_USE_CELLS`` excludes at placement and
 19,358 once routed, among them 13,309 HB1xp67 buffers and 5,393 INVxp33 and INVxp67 inverters.
-Only 2,515 of these appear in global placement (run cells_gp_top), for a reason we have not
+Only 2,515 of these appear in global placement (run cells_gp_top), for a reason not yet
 found. The
 count of cells does not change, but the list does not hold. A ``set_dont_use`` at the start of
 that script would restore it, and the top would have to be placed and routed again.

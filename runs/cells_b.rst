@@ -203,7 +203,7 @@ Readings:
   the partition, so the gain is in cells, not power.
 - pW stopped at global route: the flow's power recovery step reports power with both corners
   loaded and the timer asks for a scene (STA-0103).
-- pX is that recovery as a step of our own, on the global routes after the last timing repair.
+- pX is that recovery as a step of the project's own, on the global routes after the last timing repair.
   It resized 8,263 cells (2,885 down, 2,854 up, 2,524 threshold swaps), spent the routed setup
   slack from +15.8 to +0.9 ps, and saved 0.05 mW against r4's partition (114.99 against
   115.04 mW in sign-off's power check). Sign-off splits pX's power as 82.50 mW in the SRAMs,

@@ -53,8 +53,8 @@ its clock port. West is u_part0 and u_part2, east u_part1 and u_part3, which agr
      - 168.9 / 178.0 / 192.5
 
 The partition alone and the flat copies differ by the 2 to 5 ps that the pin's slew adds, and the
-figures are the same after the fix below, since the partition did not change. We checked each
-possible source in turn:
+figures are the same after the fix below, since the partition did not change. Each
+possible source was checked in turn:
 
 - Slew and load at the pin. The top gives each pin 18.2 to 18.9 ps at SS both against the view and in
   flat timing, and the pin arrives at 162.5 ps against the view and 162.7 ps flat. The view's pin

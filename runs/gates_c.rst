@@ -242,5 +242,5 @@ Not done
 
 - No trial placed the top on the frozen outline. The release run is the first layout of it.
 - The partition's area after the tree grew 2.6% (22,380 to 22,961 um2), as setup repair resized
-  37,932 cells against 17,936 in r10. We did not look further, since routed setup and power both
+  37,932 cells against 17,936 in r10. This was not looked into further, since routed setup and power both
   improved.

@@ -60,7 +60,7 @@ Setup fell from +35.3 ps to +21.5 ps. The flow repeats exactly at a fixed thread
 grid run again gave +30.1 ps in its final report, but the same grid with its M5 straps shifted by 48 nm
 (no electrical difference) gave +15.8 ps, and three other strap layouts gave +11.4 to +16.8 ps. The
 critical paths lie in the engine and lane logic, away from the channels. The +30.1 ps run took a far
-heavier setup repair after the tree than any other, so we read it as a favourable draw of the flow
+heavier setup repair after the tree than any other, so it is read as a favourable draw of the flow
 rather than the expected result.
 
 Weaknesses

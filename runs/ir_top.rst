@@ -8,8 +8,8 @@ points were the supply pins of the four partitions, which draw 468 mW of the top
 Diagnosis
 ---------
 
-We read the ir check's current and voltage files of signoff_top_b and ran the same layout and inputs
-again in the analyzer of the flow, once with each layer's resistance set to nearly zero. The worst drop
+The ir check's current and voltage files of signoff_top_b were read, and the same layout and inputs
+were run again in the analyzer of the flow, once with each layer's resistance set to nearly zero. The worst drop
 in each case:
 
 .. list-table::
@@ -35,7 +35,7 @@ in each case:
      - 2.18%
 
 Most of the drop lies on M6, and all of the M6 at the partitions is their own supply pins. The grid
-generator placed every connection that the grid defines. Over each partition and each net we counted
+generator placed every connection that the grid defines. Over each partition and each net the layout holds
 700 M6 to M7 via arrays (4,200 cuts), one at each crossing of the 20 M7 straps and the 35 M6 pins, 80
 M7 to M8 arrays (11,760 cuts) and 16 M8 to M9 arrays (3,136 cuts).
 
@@ -47,7 +47,7 @@ reports each partition as one node at its centre. The analysis thus joins a part
 along 0.288 um of M6 to reach it. In the partition every cell draws from the rails under it, and the
 current enters the pins at all 700 crossings.
 
-We took the same layout and inputs again with the partition's pin rectangles cut into pieces of 10.8 um,
+The same layout and inputs were run again with the partition's pin rectangles cut into pieces of 10.8 um,
 which is the top's M7 pitch. The metal is the same, and each piece gets its share of the current. The
 drop then fell to 2.99% (20.9 mV), and the worst point moved into the spine at ``clkbuf_leaf_149``. The
 partitions' pins read 15 mV.

@@ -2,7 +2,7 @@ Surviving mutants
 =================
 
 The partition's score for all modules sat exactly at the bar of 26 of 30. Each level had five survivors over
-its two draws, and no test judged them. We ran the mutant check at both levels before and
+its two draws, and no test judged them. The mutant check was run at both levels before and
 after adding unit tests for the survivors, with ``signoff run signoff/NAME.toml --only
 lock,design,bench,mutants -j 4``. Runs a are at commit 63f8df3 and runs b at 3f011db, which adds the tests.
 The RTL and the system testbench are the same in both.
@@ -65,7 +65,7 @@ moves a smoother result later, one keeps a flag that the parser never reads in t
 because N = 0 comes only with zero lane sums, and the reciprocal bit is equivalent. A better system run
 cannot reach them, and the RTL is frozen.
 
-For the grid return gate we measured how close the next tile's writes come to the lanes' use of a bank. A
+For the grid return gate, how close the next tile's writes come to the lanes' use of a bank was measured. A
 probe bound into the system testbench in the build folder, and not committed, logged in partition 0 the last
 lane cycle that reads a bank's return registers and the next write into that bank. In run ``grid_reuse_a``
 (``+test=workload``, ``backtoback``, ``backpressure`` and ``random``, 11 bank reuses in all) the write came
@@ -76,7 +76,7 @@ Fix
 ---
 
 Each survivor but the reciprocal bit now has a unit test that fails on it, listed in Sodalite-CE coverage
-and mutants, section Mutants that survive. We applied each mutant to a copy of the RTL in the build folder and ran the unit testbench against
+and mutants, section Mutants that survive. Each mutant was applied to a copy of the RTL in the build folder, and the unit testbench was run against
 the copy:
 
 .. list-table::

@@ -16,7 +16,7 @@ each of the three RB SRAMs and fanned out to all four partition copies. The slot
 through a chain of about 30 buffers, because the rt flop sat at the west pins and the synchronizer in the
 spine.
 
-We then gave each RB SRAM a registered one-hot select with a copy for each partition slice, registered the
+The next trial gave each RB SRAM a registered one-hot select with a copy for each partition slice, registered the
 decode a cycle ahead, replaced the output merge's count adders by pointers, and placed the rt flop and the
 synchronizer in one region at the centre channel, so that the long wire lies in the rt_clk domain.
 

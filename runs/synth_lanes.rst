@@ -33,8 +33,8 @@ Decision
 --------
 
 ``LANES`` takes the value whose partition count comes nearest 62,000, with no level over about 110,000
-cells. ``LANES`` = 4 is 66,848 cells away and over the capacity, while ``LANES`` = 2 is 2,610 away. We set
-``LANES`` = 2 in the package. The whole block is then 4 x 64,610 + 34,368 = 292,808 synthesized cells, where
+cells. ``LANES`` = 4 is 66,848 cells away and over the capacity, while ``LANES`` = 2 is 2,610 away. The package sets
+``LANES`` = 2. The whole block is then 4 x 64,610 + 34,368 = 292,808 synthesized cells, where
 the requirements estimate about 280,000 as placed.
 
 The cost is the tile interval. The workload run of the testbench at ``LANES`` = 2 prints::
