@@ -304,12 +304,11 @@ copy.
      - ``scan_shift/bad.v`` and ``bad_chains.txt``
      - the middle flop of three bypassed
 
-Readings so far
----------------
+Readings of the release run
+---------------------------
 
-The partition has been routed once, with one extraction for every corner. The top is placed and
-not routed, so the checks of the top's channels and SLVT share read its placed layout, and the
-flat clock and timing checks and the IR sum cannot run yet.
+The project checks as ``make signoff`` ran them in run clean_d (runs/clean_d.rst), on the routed layouts
+of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -321,40 +320,48 @@ flat clock and timing checks and the IR sum cannot run yet.
      - verdict
    * - SLVT share, ``ce_part``
      - routed DEF
-     - 14,436 of 109,388 cells (13.2%)
+     - 14,638 of 86,857 cells (16.85%)
      - pass
    * - SLVT share, ``ce_top``
-     - placed DEF
-     - 6,860 of 82,189 cells (8.4%)
+     - routed DEF
+     - 2,665 of 75,436 cells (3.53%)
      - pass
    * - partition utilization
      - routed DEF
-     - 63.4% (14,803 um2 of cells, 8,778 um2 of SRAMs, 37,202 um2 of core)
-     - fail
+     - 56.8%
+     - pass
    * - channel widths
-     - placed top DEF
-     - 10.82 um between stacked copies, 5.38 to 5.40 um to the die edges
+     - routed top DEF
+     - 10 channels, widest 10.82 um
      - pass
    * - clock tree, ``ce_part``
-     - routed netlist and SPEF
-     - insertion 367.6 ps, skew 53.8 ps, slew 43.6 ps (slow corner)
+     - routed netlist and SPEF, six sessions
+     - insertion 361.7 ps, skew 50.1 ps, slew 40.1 ps (slow corner); 14 SRAM pins stopped in shift
      - pass
-   * - scan shift, ``ce_part``
-     - routed netlist, 8 chains of 15,598 flops
-     - every chain and flop in place
+   * - clock tree, ``ce_top`` flat
+     - routed netlists and SPEF, six sessions
+     - insertion 543.4 ps, skew 60.4 ps, slew 40.1 ps (slow corner); 60 SRAM pins stopped in shift
+     - pass
+   * - flat timing, ``ce_top``
+     - routed netlists and SPEF, four sessions
+     - setup +0.9 ps at SS, hold +7.2 ps at FF
+     - pass
+   * - scan shift
+     - routed netlists
+     - 8 chains of the partition in 1,990 cycles, 40 chains of the top in 2,364 cycles
      - pass
    * - four-state, RTL and netlists
      - ``tests/cases/short``
-     - ``m_axis_tlast`` unknown from the release to the first output beat, about 3,040 cycles
-     - fail
-   * - clock tree and flat timing, ``ce_top``
-     - top not routed
-     -
-     - not run
-   * - IR drop of both levels
-     - no report with the ir check yet
-     -
-     - fail
+     - 3,918 cycles judged, no control output unknown
+     - pass
+   * - IR drop of the top, spread
+     - routed top DEF and sign-off's power list
+     - 1.15% on VDD, 0.77% on VSS
+     - pass
+   * - IR sum
+     - both sign-off reports and the spread analysis
+     - 1.57% on VDD, 1.11% on VSS
+     - pass
 
 Barred cells
 ------------

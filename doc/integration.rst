@@ -9,7 +9,10 @@ below are derived in the plan. These notes list what the block assumes of the ch
 handed over.
 
 These notes describe release 1.2. The figures come from ``make signoff`` on a fresh clone of commit
-9b07ac5 (run clean_c), unless another run is named. The block is not signed off: the release run failed on the partition's mutants and on the record at both levels, which were answered after it (section What is open).
+51cd63a (run clean_d), or from the first release run clean_c on commit 9b07ac5, whose routed layouts
+clean_d repeats exactly, unless another run is named. The partition gives SIGNOFF PASS and the top
+SIGNOFF OPEN with only its static IR drop open on the tool row, so the block as a whole is not signed off
+(section What is open).
 
 Release 1.2 changes no port, pin, budget, outline or view kind against 1.1. Each SRAM is now clocked
 through a clock gate of its own that only its reads and writes open (section Scan and test). The block
@@ -405,15 +408,15 @@ Each item stands in signoff/pending under the key given.
      - static IR drop of the top against its 2.5% share, by sign-off's own check, a fault of the tool
      - 2.79% on VDD and 2.70% on VSS at the partitions' centres; 1.15% on VDD, 0.77% on VSS by the spread analysis that
        stands in
-     - clean_c
+     - clean_d
    * - ``ce_part_placed_slack``
      - the partition's setup as placed against the project's own 0 ps check, within the specification's
        -45 ps
      - -0.6 ps
-     - clean_c
+     - clean_d
 
 Sign-off's ir check joins each partition's current to the midpoints of its pin rectangles (section Power
-and bumps). The power target of release 1.2 is met, 341.7 mW against at most 460.9 mW. The release run
-failed sign-off on the partition's mutants and on the record at both levels, and the top's levels check
-followed the partition's run; these were answered after the run (release notes, Sign-off status), and a
-whole partition sign-off from those commits on the release layouts passes (run part_d), while the top has not been run again.
+and bumps). The power target of release 1.2 is met, 341.7 mW against at most 460.9 mW. In run clean_d
+every other sign-off check passes at both levels, and every project check passes. The first release
+run, clean_c, had failed sign-off on the partition's mutants and on the record at both levels; these
+were answered without a change to the layout (release notes, Sign-off status).

@@ -820,31 +820,33 @@ IR drop results
      - run
    * - ``ce_part``, sign-off
      - 0.5%
-     - 0.36%
-     - 0.36%
-     - signoff_part_c
+     - 0.42%
+     - 0.34%
+     - clean_d
    * - ``ce_top``, partition current spread over its pins
      - 2.5%
-     - 1.20%
-     - 1.13%
-     - ir_spread_b
+     - 1.15%
+     - 0.77%
+     - clean_d
    * - ``ce_top``, sign-off's own check
      - 2.5%
-     - 4.23%
-     - 4.09%
-     - signoff_top_c
+     - 2.79%
+     - 2.70%
+     - clean_d
    * - sum of both levels
      - 3%
-     - 1.56%
-     - 1.49%
-     - signoff_part_c, ir_spread_b
+     - 1.57%
+     - 1.11%
+     - clean_d
 
 Sign-off's ir check models each hardened partition as its whole current joined to the midpoint of each of
 its M6 pin rectangles. The current then runs up to 107 um along the 0.288 um pins to the partition's centre
 line, whereas in the partition every cell draws from the rails under it and the current enters the pins at
-all 700 crossings. With M7, M8 and M9 at nearly zero resistance that model still reads 2.69%, so no grid
-above M6 can meet 2.5% under it (run record Top IR drop). The item stays in signoff/pending as a fault of
-the tool. ``scripts/ir_spread.py`` stands in for it with the same analysis and the partition's pins cut into
+all 700 crossings. On the 1.0 layout, whose partitions drew 117 mW, that model still read 2.69% with M7,
+M8 and M9 at nearly zero resistance (run record Top IR drop). At release 1.2's 77 mW a partition, the
+figure rests mostly on how far the midpoints lie from the nearest M7 crossings of their net; a grid with
+M7 straps at half the pitch, which would shorten that way, did not route (trial m7_dense). The item stays
+in signoff/pending as a fault of the tool. ``scripts/ir_spread.py`` stands in for it with the same analysis and the partition's pins cut into
 10.8 um pieces, the M7 pitch, and the IR-sum check takes the top's figures from it. All of these drops rest
 on the assumed SRAM power, so they are estimates.
 

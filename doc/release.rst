@@ -8,19 +8,17 @@ Release 1.2 clocks each of the 60 SRAMs through a clock gate that only its own r
 bring the block's power under its target. It is built from the RTL frozen at commit cce260f, the commit of
 that change, on the outline, floorplan and limits of 1.1, with the testbench held to its locked copy. The
 function does not change: the model, the cases and the locked testbench are as they were. Its figures come
-from ``make signoff`` on a fresh clone of commit 9b07ac5 with an empty build folder (run clean_c,
-runs/clean_c.rst). The commits after 9b07ac5 add the SRAM clock check to the partition's sign-off as an
-extra bench, let the project's clock check count the gated SRAM pins apart in shift mode, and record the
-run's figures; none changes an input of the layout.
+from ``make signoff`` on a fresh clone of commit 51cd63a with an empty build folder (run clean_d,
+runs/clean_d.rst). Its routed layouts are those of the first release run
+clean_c (runs/clean_c.rst) from commit 9b07ac5: the commits between them add the SRAM clock check to the
+partition's sign-off as an extra bench, let the project's clock check count the gated SRAM pins apart in
+shift mode, and record clean_c's figures, and none changes an input of the layout. The routed DEF, netlist
+and SPEF of both levels have the same MD5 sums in both runs, and the GDS files differ only in their
+dates, so the layout figures are cited from either run.
 
-Release 1.2 is not signed off. In its release run the partition gave SIGNOFF FAIL on two checks, mutants
-(83.3% against 85%, one survivor that only changes an SRAM's clock while it is idle) and record (the
-partition's cell area recorded from a trial on a wider core), and the top gave SIGNOFF FAIL on levels
-(the partition's run) and record, with its static IR drop open on the tool row. Both faults were fixed
-after the run without a change to the layout: the SRAM clock check joined sign-off as the partition's
-extra bench (run mut_part_d caught the survivor, 86.7%), and runs/signoff.csv holds the run's own figures.
-A whole partition sign-off from commit 1893638 on the release run's layouts then gave SIGNOFF PASS (run part_d); the top was not run again, and a whole run of both levels from those commits was not made in this release. The power target is met
-at 341.7 mW, and the cell target at 379,475 cells as placed.
+In run clean_d the partition gives SIGNOFF PASS and the top SIGNOFF OPEN, with only its static IR drop
+open on the tool row, and every project check passes. The block as a whole is therefore not signed off.
+The power target is met at 341.7 mW, and the cell target at 379,475 cells as placed.
 
 Changes
 ~~~~~~~
@@ -55,7 +53,7 @@ Results against 1.1
 
    * - figure
      - 1.1 (clean_b)
-     - 1.2 (clean_c)
+     - 1.2 (clean_d; layouts as clean_c)
    * - power at full rate, block (target at most 460.9 mW)
      - 502.9 mW
      - 341.7 mW
@@ -85,10 +83,10 @@ Results against 1.1
      - 543.4 ps, 60.4 ps, 40.1 ps
    * - mutants, partition, all and control
      - 86.7%, 95.0%
-     - 83.3%, 95.0% (86.7% with the SRAM check as extra bench, run mut_part_d)
+     - 86.7%, 95.0% with the SRAM check as extra bench (83.3% by the design's own bench alone)
    * - ``make signoff`` on a fresh clone
      - 2 h 52 min
-     - 2 h 36 min
+     - 2 h 41 min (clean_c: 2 h 36 min)
 
 The power split from sign-off's power check (TT, locked workload, mW) is in runs/clean_c.rst, section
 Power.
@@ -96,25 +94,36 @@ Power.
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-Run clean_c (runs/clean_c.rst) gave, in order:
+Run clean_d (runs/clean_d.rst) gave, in order:
+
+.. code-block:: text
+
+   SIGNOFF PASS ce_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN ce_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check passed in the same run: flat timing in both modes at SS and FF, insertion, skew and
+clock slew at both levels (with the SRAM clock pins that their gates stop in shift counted apart), the
+IR sum, the scan shift, four-state, SLVT share, utilization and channels, and the trunk-layer report.
+
+The first release run, clean_c (runs/clean_c.rst), on the same layouts, had given:
 
 .. code-block:: text
 
    SIGNOFF FAIL ce_part (not signed off): 27 passed; failed: mutants, record; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF FAIL ce_top (not signed off): 27 passed; failed: levels, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
 
-Every other sign-off check passed at both levels. The mutant miss is answered by the SRAM clock check as
-an extra bench (commit 27f1fe9, run mut_part_d), the record misses by the run's own figures in
-runs/signoff.csv, and the top's levels check follows the partition's run. Of the project checks in the same run, the clock check failed in shift mode, where it found the SRAM
-clock pins stopped by their gates as the specification asks; it counts them apart since commit 2c72e34
-and then passes on the run's partition and on the top flat over its partitions. Every other project
-check passed.
+The mutant miss was answered by the SRAM clock check as an extra bench (commit 27f1fe9, run
+mut_part_d), the record misses by the run's own figures in runs/signoff.csv, and the top's levels check
+followed the partition's run. The project's clock check had failed there in shift mode on the SRAM clock
+pins stopped by their gates as the specification asks; it counts them apart since commit 2c72e34, and a
+self-test case shows it still fails on an SRAM clock that no clock gate stops.
 
 Open items
 ~~~~~~~~~~
 
 - ``ce_top:ir`` stays in signoff/pending with a reason that starts with ``tool:``, tried again at this
-  release. ``scripts/ir_spread.py`` stands in.
+  release (runs clean_d and ir_retry, 2.79% and 2.70%). A top grid with M7 straps at half the pitch did
+  not route (trial m7_dense). ``scripts/ir_spread.py`` stands in.
 - ``ce_part_placed_slack``, the project's own row: the partition places at -0.6 ps on the frozen outline.
 - The power target of release 1.1 is met, and its row ``ce_block:power_target`` has left signoff/pending.
 - Not done in this release: the partition's minimum input budget derived from the top's launch at FF; its

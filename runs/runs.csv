@@ -122,3 +122,7 @@ mut_part_d,2026-12-26,ce_part,sign-off (part),,,,,,,,"bench, coverage, mutants w
 clocks_part_c,2026-12-26,ce_part,project checks,,,,,,,,"clock check with SRAM pins behind their gates counted apart in shift, on clean_c's partition: 6 sessions pass"
 clocks_top_c,2026-12-26,ce_top,project checks,,,,,,,,"clock check with SRAM pins behind their gates counted apart in shift, flat on clean_c's top: 6 sessions pass, 60 pins apart"
 part_d,2026-12-26,ce_part,sign-off,86857,4.1,0,7.0,0,0,39830,"whole partition sign-off from 1893638 on clean_c's layouts: SIGNOFF PASS, 29 checks, mutants 86.7% with the SRAM-model check as extra bench, record passes"
+clean_d,2026-12-26,ce_part,sign-off,86857,4.1,0,7.0,0,0,39830,"make signoff on a fresh clone of 51cd63a: routed DEF identical to clean_c's; SIGNOFF PASS, 29 checks; mutants 86.7% with the SRAM-model check as extra bench; power 77.20 mW"
+clean_d,2026-12-26,ce_top,sign-off,75436,5.2,0,9.4,0,0,207865,"same run: SIGNOFF OPEN with only ir open on its tool row (2.79% VDD, 2.70% VSS); every project check passes; block power 341.7 mW; 2 h 41 min, exit 0"
+ir_retry,2026-12-26,ce_top,sign-off (ir),,,,,,,,"signoff 1.6d's ir check alone on clean_c's top: 2.79% VDD and 2.70% VSS, as in clean_c"
+m7_dense,2026-12-26,ce_top,detailed route (stopped),,,,,200,15138,,"top from the floorplan with M7 straps at a 5.4 um pitch: global route overflow 200 (M3 142, M5 36, M7 19), detailed route at 15,138 violations after five iterations, stopped; the ir check on its globally routed layout did not run, since the workload failed on the netlist of that database (not looked into)"
