@@ -128,3 +128,41 @@ the flow, against +11.1 and +8.3 ps for route_top_c, so the grid cost no timing.
 
 Not run: the spread analysis does not model the inside of the partitions. Their own drop comes from
 the partition's sign-off run and is added by the IR-sum check.
+
+Release 1.2: the check again, and a denser M7 grid
+--------------------------------------------------
+
+At release 1.2 each partition draws 77.2 mW (110 mA a net), against 117 mW in 1.0. Sign-off's ir check
+on the release layout reads 2.79% on VDD at ``u_part0`` (112.455, 300.081) and 2.70% on VSS at
+``u_part1`` (409.887, 299.697), the centre lines of the partitions, in runs clean_c and clean_d, and the
+same again in run ir_retry (``signoff run signoff/ce_top.toml --only ir`` with signoff 1.6d on clean_c's
+top). The spread analysis reads 1.15% and 0.77% on the same layout. At ``u_part1`` the nearest VDD M7
+straps cross the partition's pins 2.8 um and 8.0 um from the centre line, and the nearest VSS straps
+2.6 um and 8.2 um, so the check's figure follows where it puts the current against the 10.8 um pitch.
+
+Trial m7_dense took the top from its floorplan with the M7 straps at a 5.4 um pitch (width 0.544 um,
+spacing 2.156 um) over the whole die, which would put a strap of each net within 2.7 um of every
+midpoint, on the partition's routed views of clean_c. It did not route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean_c
+     - m7_dense
+   * - M7 routing resource at global route
+     - 4,366,476
+     - 3,667,279
+   * - global route overflow (M3, M5, M7)
+     - 0
+     - 200 (142, 36, 19)
+   * - global route wire length
+     - 1,011,424 um
+     - 1,090,921 um
+   * - detailed route
+     - clean
+     - 15,138 violations after five iterations, stopped
+
+The ir check could not be read on its globally routed database, since sign-off's workload run failed on
+the netlist of that unfinished layout; this was not looked into. A denser grid over the partitions alone,
+which would leave the spine's and channels' M7 to the signals, was not tried.
