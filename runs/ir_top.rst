@@ -159,6 +159,9 @@ midpoint, on the partition's routed views of clean_c. It did not route:
    * - global route wire length
      - 1,011,424 um
      - 1,090,921 um
+   * - nets at global route
+     - 67,361
+     - 93,117 (the cause of the extra nets was not looked into)
    * - detailed route
      - clean
      - 15,138 violations after five iterations, stopped
