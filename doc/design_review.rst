@@ -28,8 +28,8 @@ Findings on the plan
      - Soft and prior beats offered back to back. A soft beat needs 8 write cycles into the two single-port
        SRAMs of its load bank, but ``s_axis_tready`` fell only on a busy bank, so beats 2 to 8 of a burst were
        lost. The input link is 63 to 84% busy, not a third as planned.
-     - ``s_axis_tready`` is also low while a beat's writes are pending. Prior slices are spread over the three
-       RB SRAMs (3 cycles a beat). Loading takes 634 cycles of a tile interval.
+     - ``s_axis_tready`` is also low while three beats wait for their writes. Prior slices are spread over the
+       three RB SRAMs (3 cycles a beat). Loading takes 631 cycles of a tile interval, 630 of them writes.
      - ``+test=backtoback``, and ``+test=workload`` with ``bench_tile_cycles`` = 2010 against 2117 (run
        signoff_top_a)
    * - DR2

@@ -31,7 +31,7 @@ interface specification is 2117 cycles.
 
 - A 100 MHz carrier at 30 kHz spacing is 273 RB, or 91 tiles, so one pass over the carrier takes
   91 x 2010 = 182,910 cycles (165 us), a third of a 0.5 ms slot.
-- The input stream is busy for 634 cycles of a tile and the output stream for 672, about a third each, so
+- The input stream is busy for 631 cycles of a tile and the output stream for 672, about a third each, so
   neither stream limits the rate.
 - Back-pressure on ``m_axis_tready`` delays the start of later tiles and never stalls a tile in flight.
 
@@ -115,21 +115,22 @@ behaviour of each reset is given in the interface specification, section Resets.
   discarded.
 - After a core reset the active configuration is all zero. The first tile whose taps are used should follow
   a configuration beat and carry the slot mark, so that the configuration becomes active on it.
-- Two strobes on ``rt_slot`` must be at least two ``rt_clk`` cycles apart. A strobe that falls during a
-  reset, or is still in the synchronizer when a reset ends, is lost, so the first marked tile after a reset
-  needs a new strobe.
+- Two strobes on ``rt_slot`` must be at least two ``rt_clk`` cycles apart. A strobe that falls in the window
+  given in the interface specification, section Resets, is lost. A core reset clears the slot flag, so the
+  first marked tile after a core reset needs a new strobe.
 - Every beat of a tile must be sent before the first beat of the next tile, as given in the interface
   specification, section Input beats. A stream that breaks this rule stops.
 
 Scan and test
 -------------
 
-``test_mode`` and ``scan_en`` must be held low in functional operation. ``test_mode`` opens every register
-clock gate, and ``scan_en`` holds every SRAM disabled. Each SRAM has a clock gate of its own, opened only by
-a read or a write of that SRAM. Neither ``test_mode`` nor a reset opens it, and ``scan_en`` holds it shut,
-so no SRAM sees a clock edge or a write while the chains shift. In a capture cycle an SRAM is clocked only
-when the captured state requests it. Shift runs at 100 MHz on both clocks. The chains use
-inverting scan flops, so a chain inverts once for each flop in it.
+``test_mode`` and ``scan_en`` must be held low in functional operation. Scan shift overwrites every flop, the
+slot level included, so both resets must be applied after scan shift or test mode before functional use.
+``test_mode`` opens every register clock gate, and ``scan_en`` holds every SRAM disabled. Each SRAM has a
+clock gate of its own, opened only by a read or a write of that SRAM. Neither ``test_mode`` nor a reset opens
+it, and ``scan_en`` holds it shut, so no SRAM sees a clock edge or a write while the chains shift. In a
+capture cycle an SRAM is clocked only when the captured state requests it. Shift runs at 100 MHz on both
+clocks. The chains use inverting scan flops, so a chain inverts once for each flop in it.
 
 .. list-table::
    :header-rows: 1

@@ -215,8 +215,12 @@ flag is set, and accepting it clears the flag. So every marked tile waits for a 
 previous marked tile started, and a configuration change always lands on the marked tile that the user chose.
 Unmarked tiles never wait, but the first beat of any tile, and a configuration beat between tiles, may be
 accepted one or two cycles later than within a tile while the block reads whether it is marked. Slot events
-while the flag is already set are merged, and a slot event in the cycle where a marked tile takes the flag
-sets it again.
+while the flag is already set are merged.
+
+Counting the first ``core_clk`` edge that captures the widened level as edge e0, the slot flag is set at edge
+e0 + 3, and a marked first beat that waits for it is accepted at edge e0 + 5. An event whose edge e0 + 3 is
+the edge that accepts a marked first beat sets the flag again, and an event one cycle earlier is merged into
+the flag that the beat takes.
 
 Output beats
 ------------
@@ -461,12 +465,18 @@ Requests that meet on one resource
 Flow control
 ------------
 
-``s_axis_tready`` is low while a beat's SRAM writes are still pending (a soft beat takes 8 cycles and a prior
-beat at least 3, and the first beat of a tile one cycle more while its bank is claimed), while the load bank
-that the beat needs is in use, while a marked tile waits for its slot event, and while any level of the reset
-tree is asserted. The lane phase never stalls inside a tile. Output back-pressure only delays the start of
-later tiles. With input offered in every cycle and ``m_axis_tready`` high, the mean tile interval at the output
-must be at most 2117 cycles, 5% over the lane phase of 2016 cycles at ``LANES`` = 2.
+The block takes up to three beats ahead of its SRAM writes. A beat's writes take a cycle for a grid or
+configuration beat, 8 cycles for a soft beat (4 for the last soft beat of a tile) and at least 3 for a prior
+beat, and a tile's first beat waits until its load bank is free and then one cycle to claim it.
+``s_axis_tready`` is low while three beats are held, while a marked tile waits for its slot event, and while
+any level of the reset tree is asserted. Nothing else holds it low, apart from the one or two cycles at a tile
+boundary given in section Configuration and the slot strobe.
+
+The lane phase never stalls inside a tile. Output back-pressure only delays the start of later tiles. While
+``m_axis_tready`` is held high, the first output beat of a tile is valid at most 64 cycles after the last lane
+cycle of its lane phase at ``LANES`` = 2, and at most 68 cycles at ``LANES`` = 4. With input offered in every
+cycle and ``m_axis_tready`` high, the mean tile interval at the output must be at most 2117 cycles, 5% over the
+lane phase of 2016 cycles at ``LANES`` = 2, and 1058 cycles at ``LANES`` = 4, 5% over 1008.
 
 Resets
 ------
@@ -492,14 +502,18 @@ during reset.
      - 4 ``rt_clk`` cycles and 24 ``core_clk`` cycles, overlapping
      - as both alone
 
-``s_axis_tready`` and ``m_axis_tvalid`` are low in the first cycle where the synchronized core reset is seen
-and stay low until every level of the reset tree, the partitions included, has been released. After that a
-beat may be sent in any cycle, including the first one in which ``s_axis_tready`` is high. Beats accepted
-between the assertion of ``core_rst_n`` at the pin and its arrival through the synchronizer are discarded with
-the rest of the state.
+Counting the first ``core_clk`` edge that samples ``core_rst_n`` low as edge 0, transfers can still take place
+at edges 0 to 3, and input beats taken then are discarded with the rest of the state. From edge 4
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and they stay low until every level of the reset tree, the
+partitions included, has been released. Counting the first edge that samples ``core_rst_n`` high as edge 0,
+the first beat can be accepted at edge 8. After that a beat may be sent in any cycle, including the first one
+in which ``s_axis_tready`` is high.
 
 During a core reset and for three cycles after it, the slot edge register loads the synchronizer output, so
-neither reset alone makes a slot event. A strobe that is in the synchronizer when a reset ends is lost.
+neither reset alone makes a slot event. After a core reset, a strobe counts when the first ``core_clk`` edge
+that captures its widened level comes 5 or more edges after the first edge that samples ``core_rst_n`` high,
+and it is lost before that. With an ``rt_rst_n`` reset, a strobe that ``rt_clk`` samples from the fourth edge
+that samples ``rt_rst_n`` low to the third edge that samples it high is lost, and any other strobe counts.
 
 Clock gating clears reset: every register clock gate is opened while the local reset is asserted, so
 registers behind it see reset edges.

@@ -25,15 +25,16 @@ between slices. Soft symbols stay in the top.
 beat       beats a tile  write cycles a beat   cycles a tile
 =========  ============  ====================  =============
 grid       252           1                     252
-soft       32            8                     256
+soft       32            8 (the last beat 4)   252
 prior      42            3                     126
-total      326                                 634
+total      326                                 630
 =========  ============  ====================  =============
 
 A grid beat writes one word into each antenna's grid SRAM. A soft beat writes 16 words into the two SRAMs of
 the load bank, two a cycle. A prior slice writes 8 words spread over the three RB SRAMs, at most three into
-one of them. ``s_axis_tready`` stays low while a beat's writes are pending, so loading a tile takes at least
-634 cycles of the tile interval. Prior writes that give way to broadcast prior reads add a few cycles.
+one of them. The parser holds up to three beats ahead of these writes, and a tile takes at least 630 write
+cycles of the tile interval and one more to claim its load bank. Prior writes that give way to broadcast prior
+reads add a few cycles.
 
 Once a tile's grid, soft and prior banks are full and its state bank is free, its lane phase starts. It is
 2 ``LANES`` prior reads, then 504 x 8 / ``LANES`` lane cycles without a gap, in the order symbol, antenna
@@ -47,7 +48,7 @@ Throughput
 
 The lane phase never stalls inside a tile, so flow control works on whole tiles and output back-pressure
 only delays the next tile start. With input offered every cycle and ``m_axis_tready`` high, the lane phase
-of 2016 cycles at ``LANES`` = 2 sets the tile interval. The input link is then busy for 634 of those cycles
+of 2016 cycles at ``LANES`` = 2 sets the tile interval. The input link is then busy for 631 of those cycles
 and the output link for 672, about a third each.
 
 The throughput figure is the mean tile interval at the output in the workload run, printed as
@@ -242,7 +243,10 @@ of the floating-point filter. The stored P_f and P_p keep more than 2^26 of marg
 2^17 above it.
 
 The study also records the exponent of every non-zero xf value, including a tile with sigma^2 at its
-floor. It saw -95 to 46, so an 8-bit signed exponent holds every intermediate value of the engines.
+floor, and saw -95 to 46 in these scenes. Legal input reaches further. With a at or near its least non-zero
+value (2^-16), q near 2^16 and sigma^2 at its floor, the model's xf exponents go down to about -205. The
+engines carry a 10-bit signed exponent (-512 to 511), which holds every value of legal input, so they stay
+bit-exact with the model.
 
 The reciprocal input is raised to at least 2^-47, K is 0 when N is 0, and sigma^2 is raised to its least
 positive value, so the corner cases of the numeric run cannot divide by zero.
