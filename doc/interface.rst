@@ -453,7 +453,7 @@ Requests that meet on one resource
    * - prior SRAM r
      - parser write, broadcast read
      - the top sends a write to SRAM r only in a cycle with no read of SRAM r, and both reach the SRAM with the
-       same latency; a deferred write keeps ``s_axis_tready`` low
+       same latency; a deferred write lengthens that beat's writes
    * - state SRAM r
      - forward writes, smoother reads
      - writes come in windows of 2 ``LANES`` consecutive cycles, whose start is known 16 cycles ahead; a smoother read is
@@ -473,8 +473,8 @@ any level of the reset tree is asserted. Nothing else holds it low, apart from t
 boundary given in section Configuration and the slot strobe.
 
 The lane phase never stalls inside a tile. Output back-pressure only delays the start of later tiles. While
-``m_axis_tready`` is held high, the first output beat of a tile is valid at most 64 cycles after the last lane
-cycle of its lane phase at ``LANES`` = 2, and at most 68 cycles at ``LANES`` = 4. With input offered in every
+``m_axis_tready`` is held high, the first output beat of a tile is valid at most 67 cycles after the last lane
+cycle of its lane phase at ``LANES`` = 2, and at most 71 cycles at ``LANES`` = 4. With input offered in every
 cycle and ``m_axis_tready`` high, the mean tile interval at the output must be at most 2117 cycles, 5% over the
 lane phase of 2016 cycles at ``LANES`` = 2, and 1058 cycles at ``LANES`` = 4, 5% over 1008.
 
