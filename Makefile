@@ -54,7 +54,7 @@ CHECK_ORD   = openroad -exit -no_splash -threads 4
 PART_ROUTED = PART_NETLIST=$(PART_RESULTS)/6_final.v PART_SPEF=$(PART_RESULTS)/6_final.spef
 TOP_ROUTED  = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef
 
-.PHONY: checks check-selftest check-vt check-utilization check-ir check-ir-spread check-fourstate check-fourstate-rtl check-clocks check-clocks-part check-clocks-top check-flat check-scan
+.PHONY: checks check-selftest check-vt check-utilization check-ir check-ir-spread check-fourstate check-fourstate-rtl check-clocks check-clocks-part check-clocks-top check-flat check-scan clock-mean
 
 check-selftest:
 	tests/checks/run.sh
@@ -94,6 +94,10 @@ check-clocks-part:
 
 check-clocks-top:
 	CHECK_LEVEL=ce_top $(PART_ROUTED) $(TOP_ROUTED) $(CHECK_STA) scripts/clock_checks.tcl
+
+# The flat mean core_clk arrival that the stream budgets count from, at each corner
+clock-mean:
+	CHECK_LEVEL=ce_top $(PART_ROUTED) $(TOP_ROUTED) $(CHECK_STA) scripts/mean_arrival.tcl
 
 check-flat:
 	CHECK_LEVEL=ce_top $(PART_ROUTED) $(TOP_ROUTED) $(CHECK_STA) scripts/flat_timing.tcl

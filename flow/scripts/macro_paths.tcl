@@ -3,11 +3,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(MACRO_PATHS_SOURCE).odb
 read_sdc $::env(RESULTS_DIR)/$::env(MACRO_PATHS_SOURCE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The SDC takes the register nearest the mean clock arrival as its port reference, so the
+# wires are estimated before it
 if { $::env(MACRO_PATHS_SOURCE) != "3_place" } {
   set ::clock_tree_built 1
   source $::env(FLOW_SDC_FILE)
 }
-estimate_parasitics -placement
 
 # MACRO CLOCK GATES
 # The gate's enable is checked against the clock at the gate, a clock-gating check of its own

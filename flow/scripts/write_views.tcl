@@ -8,9 +8,14 @@ read_db $::env(RESULTS_DIR)/$source_stage.odb
 # SDC WITHOUT DRIVERS
 # write_timing_model would count the slow library's input driver into every arc, so the
 # SDC is read with its drivers left out. The routed partition has its extracted SPEF and
-# its clock tree, the placed one estimated wires and ideal clocks.
+# its clock tree, the placed one estimated wires and ideal clocks. The SPEF goes in ahead of
+# the SDC, whose port budgets count from the register nearest the routed mean clock arrival,
+# and again after it, since the timer keeps the wire models from before the SDC's port loads.
 set spef $::env(RESULTS_DIR)/$source_stage.spef
 set routed [file exists $spef]
+if { $routed } {
+  read_spef $spef
+}
 set ::sdc_without_drivers 1
 set ::clock_tree_built $routed
 source $::env(FLOW_SDC_FILE)
