@@ -9,7 +9,9 @@
 HANDOFF_DIR ?= build/handoff
 VIEW_CORNERS = fast slow typical
 TOP_VIEWS    = $(ORFS) $(TOP) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl VIEW_SOURCE=6_final
-MODE_SDC     = RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_mode_sdc.tcl
+# The mode SDC is written with every corner's libraries and parasitics loaded, so that its
+# reference register lies nearest the mean clock arrival at each of them
+MODE_SDC     = RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_mode_sdc.tcl CORNERS='$(VIEW_CORNERS)'
 
 # Every file that a level's folder must hold, none of them empty
 handoff_files = $(1).odb $(1).def $(1).gds $(1).lef $(VIEW_CORNERS:%=$(1)_%.lib) $(1).v $(1).spef \
