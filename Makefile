@@ -95,9 +95,11 @@ check-clocks-part:
 check-clocks-top:
 	CHECK_LEVEL=ce_top $(PART_ROUTED) $(TOP_ROUTED) $(CHECK_STA) scripts/clock_checks.tcl
 
-# The flat mean core_clk arrival that the stream budgets count from, at each corner
+# The mean core_clk arrival at each corner, flat and then over the top's own registers with
+# the partitions as timing views, as sign-off counts the stream budgets from it
 clock-mean:
 	CHECK_LEVEL=ce_top $(PART_ROUTED) $(TOP_ROUTED) $(CHECK_STA) scripts/mean_arrival.tcl
+	CHECK_LEVEL=ce_top PART_VIEWS='$(PART_RESULTS)/ce_part_{corner}.lib' $(TOP_ROUTED) $(CHECK_STA) scripts/mean_arrival.tcl
 
 check-flat:
 	CHECK_LEVEL=ce_top $(PART_ROUTED) $(TOP_ROUTED) $(CHECK_STA) scripts/flat_timing.tcl

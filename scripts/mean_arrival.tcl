@@ -5,7 +5,7 @@ source [file join [file dirname $check_script] timing_session.tcl]
 # MEAN ARRIVAL
 # The stream budgets count from this mean, midway between early and late over every core_clk
 # register and SRAM, which the helper that the SDC sources computes
-set where "$level $corner $mode"
+set where "$level $corner $mode [expr { $part_views == "" ? "flat" : "with partition views" }]"
 lassign [::clock_arrival::measure core_clk] name pins means
 if { [dict size $pins] == 0 } {
   puts "MEAN_ARRIVAL $where: FAIL, core_clk reaches no register"

@@ -104,7 +104,19 @@ read_liberty $kit_libs/fakeram7_256x32.lib
 
 # NETLISTS
 # The top is linked flat, with each partition copy read from the partition's own netlist.
+# With PART_VIEWS it is linked against the partition's timing view of the corner instead,
+# as sign-off times it.
 set netlists [expr { $level == "ce_top" ? {PART_NETLIST TOP_NETLIST} : {PART_NETLIST} }]
+set part_views [expr { $level == "ce_top" && [info exists ::env(PART_VIEWS)] ? $::env(PART_VIEWS) : "" }]
+if { $part_views != "" } {
+  set part_view [string map [list "{corner}" $corner] $part_views]
+  if { ![file readable $part_view] } {
+    puts "FAIL: $level $corner $mode: no partition view $part_view"
+    exit 1
+  }
+  read_liberty $part_view
+  set netlists {TOP_NETLIST}
+}
 foreach name $netlists {
   set netlist [expr { [info exists ::env($name)] ? $::env($name) : "" }]
   if { ![file readable $netlist] } {
@@ -129,7 +141,7 @@ set top_spef [spef_of TOP_SPEF]
 set spef_reads {}
 if { $level == "ce_top" } {
   lappend spef_reads [list $top_spef ""]
-  foreach part [get_cells u_part*] {
+  foreach part [expr { $part_views == "" ? [get_cells u_part*] : {} }] {
     lappend spef_reads [list $part_spef [get_full_name $part]]
   }
 } else {
