@@ -137,3 +137,7 @@ ir_g2,2026-12-26,ce_top,sign-off (ir),,,,,,,,"sign-off's ir check alone on route
 timing_g2,2026-12-26,ce_top,sign-off (slack; electrical; routing; clocks),,12.6,0,10.4,0,0,,"sign-off's slack, electrical, routing and clock checks alone on route_g2's top, all passing: setup +12.6 ps at SS, hold +10.4 ps at FF (clean_d +5.2 and +9.4); runs/signoff.csv took these two figures ahead of the release run"
 clean_e,2026-12-26,ce_part,sign-off (release),86857,4.1,0,7.0,0,0,39830,"make signoff SIGNOFF_FLAGS=--release on a fresh clone of fafe47f: routed DEF identical to clean_d's; SIGNOFF PASS at the release bars, 29 checks; mutants 86.7% and 95.0% by the design's own bench"
 clean_e,2026-12-26,ce_top,sign-off (release),75414,12.6,0,10.4,0,0,207865,"same run: routed DEF identical to route_g2's; SIGNOFF PASS at the release bars, 30 checks; ir 1.87% VDD, 1.91% VSS; every project check passes; IR sum 2.29%/2.26%; block power 341.7 mW; 2 h 40 min, exit 0"
+sdc_ref_a,2026-12-27,both,sign-off (timing),,,,,,,,"1.3 layouts rebuilt by make layout (same DEFs as clean_e), signoff --only timing at both levels and the hand-off SDC written five ways: 1.3's writer without parasitics took a partition register 6.2 to 8.5 ps before the mean and a top register 0.3 to 1.0 ps before it; with the SPEF at SS, TT and FF the register lies within 0.1 ps of the mean at every corner; sign-off takes another register at each corner, 0.1 to 2.3 ps from the mean at its own corner with the hand-off SPEF"
+clocks_top_e,2026-12-27,ce_top,clock mean,,,,,,,,"make clock-mean on clean_f's layouts (same MD5 sums): mean over the top's 16,273 registers with partition views 469.6 ps SS, 354.3 ps TT, 288.9 ps FF, hand-off reference register u_in_parser.prior_next[0] at 469.6, 354.4 and 288.9 ps; flat over 78,717 sinks 459.1, 345.9 and 281.9 ps"
+clean_f,2026-12-27,ce_part,sign-off (release),86857,4.1,0,7.0,0,0,39830,"make signoff SIGNOFF_FLAGS=--release on a fresh clone of 76ceffd: routed DEF, netlist and SPEF identical to clean_e's; SIGNOFF PASS at the release bars, 29 checks; hand-off SDC reference register tag_pipe[7][6], within 0.1 ps of the mean at every corner"
+clean_f,2026-12-27,ce_top,sign-off (release),75414,12.6,0,10.4,0,0,207865,"same run: routed DEF identical to clean_e's; SIGNOFF PASS at the release bars, 30 checks; every project check passes with clean_e's readings; hand-off reference register u_in_parser.prior_next[0]; 2 h 3 min, exit 0"
