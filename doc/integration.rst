@@ -8,12 +8,15 @@ The ports and the protocol are given in the interface specification, and the bud
 below are derived in the plan. These notes list what the block assumes of the chip around it and what is
 handed over.
 
-These notes describe release 1.3. The figures come from ``make signoff SIGNOFF_FLAGS=--release`` on a
-fresh clone of commit fafe47f (run clean_e), unless another run is named. Both levels give SIGNOFF PASS
-at the release bars, so the block is signed off (section What is open).
+These notes describe release 1.4. The figures come from ``make signoff SIGNOFF_FLAGS=--release`` on a
+fresh clone of commit 76ceffd (run clean_f), unless another run is named. Both levels give SIGNOFF PASS
+at the release bars, so the block is signed off (section What is open). The layouts of release 1.4 are those
+of 1.3 (run clean_e gave the same files), so figures from clean_e hold for them.
 
-Release 1.3 changes no port, pin, budget, outline or view kind against 1.2. The top's supply grid over the
-partitions is new (section Power and bumps), and the partition's layout and views are 1.2's. The block draws
+Release 1.4 changes no port, pin, budget, outline, layout or view kind against 1.3. Its hand-off SDC counts
+the port budgets from the register nearest the routed mean clock arrival (section Clocks). Release 1.3 gave
+the top its supply grid over the partitions (section Power and bumps), with the partition's layout and views
+of 1.2. The block draws
 341.7 mW at full rate on the locked workload, a partition 77.2 mW. It holds 86,857 cells a partition and
 75,414 in the top, routed. The partition's input budgets are unchanged: the minimum input delay of its
 ports still counts from 0 ps.
@@ -42,41 +45,49 @@ Clocks
 die. From there a trunk on M7 runs down the spine and branches on M6 to the four partition clock pins at the
 die centre. The trunk-layer report and the pictures below show it.
 
-The stream port budgets (360 ps on ``s_axis_*``, 405 ps on ``m_axis_*``) count from the mean clock arrival
-at the block's registers. That reference is the arrival midway between early and late, averaged over every
-``core_clk`` register and SRAM of the block, the four partitions included. The chip's tree must deliver
-``core_clk`` to the fabric's and the detector's port registers that much later than to this block's ``core_clk``
-pin. A chip tree that misses this takes the difference out of the stream budgets.
+The stream port budgets (360 ps on ``s_axis_*``, 405 ps on ``m_axis_*``) count from a reference register
+of the top, ``u_in_parser.prior_next[0]``, which the hand-off SDC of each mode names as ``-reference_pin``. Its
+clock arrives within 0.1 ps of the mean arrival over the top's own registers at every corner, taken midway
+between early and late with the partitions timed by their views, as sign-off times the top. The chip's tree
+must deliver ``core_clk`` to the fabric's and the detector's port registers that much later than to this
+block's ``core_clk`` pin. A chip tree that misses this takes the difference out of the stream budgets.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - mean arrival (reference)
+     - reference arrival
+     - flat mean, partitions included
      - latest arrival, late derate
      - skew
    * - SS, 0.63 V, 100 C
-     - 476.8 ps
-     - 585.8 ps
-     - 85.9 ps
+     - 469.6 ps
+     - 459.1 ps
+     - 542.5 ps
+     - 60.1 ps
    * - TT, 0.70 V, 25 C
-     - 359.8 ps
-     - 439.2 ps
-     - 61.3 ps
+     - 354.4 ps
+     - 345.9 ps
+     - 409.8 ps
+     - 44.8 ps
    * - FF, 0.77 V, 0 C
-     - 293.0 ps
-     - 356.0 ps
-     - 49.4 ps
+     - 288.9 ps
+     - 281.9 ps
+     - 334.3 ps
+     - 37.9 ps
 
-The mean arrivals come from run clocks_top_d, flat on the layouts of run clean_a, and the latest
-arrivals and skews from the clock check of clean_a, flat over the routed top and its four partitions.
-Within that, the top's own tree reaches the partition clock pins at 176.6 to 177.1 ps
-at SS (run route_top_h), and a partition's own tree reaches its sinks 343.8 to 394.5 ps after its clock
-pin (run clean_a).
+The reference arrivals and flat means come from run clocks_top_e, and the latest arrivals and skews from the
+clock check of run clean_f, flat over the routed top and its four partitions, both on the layouts of
+clean_f. The partitions' registers are clocked about 10 ps before the top's on average, because the top's
+tree is balanced so that they are no later. Sign-off takes the register nearest the mean afresh at each
+corner from its own extraction. With the hand-off SPEF its choices lie 0.1 to 2.3 ps from the mean at their
+own corners (run record Hand-off SDC reference register). Within the flat figures, the top's own tree
+reaches the partition clock pins at 174.7 to 175.4 ps at SS (the flow's final report), and a partition's
+own tree reaches its sinks 311.5 to 361.7 ps after its clock pin (its clock check), both in run clean_f.
 
 - The clock pins must be driven with a transition of at most 45 ps, the clock slew limit, because the
-  first buffer of the trunk sits close to the pin. The worst clock slew inside the block is 43.0 ps at SS
-  (run clean_a).
+  first buffer of the trunk sits close to the pin. The worst clock slew inside the block is 40.1 ps at SS
+  (run clean_f).
 - ``rt_clk`` enters on M4 at the west edge and is asynchronous to ``core_clk``. It clocks only the slot
   strobe register and the ``rt_rst_n`` synchronizer, so its insertion need not match anything. ``rt_slot``
   has 35% of the ``rt_clk`` period outside the pin, counted from the mean ``rt_clk`` arrival.
@@ -351,7 +362,8 @@ at its end.
      - extracted parasitics of the level alone, the top's without the partitions' insides
      - ``make layout``
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - each mode's constraints written flat from the routed database
+     - each mode's constraints written flat from the routed database with its SPEF at SS, TT and FF, the
+       port budgets counting from the register nearest the mean clock arrival at all three corners
      - ``make handoff``
    * - ``LEVEL.scan_chains.txt``
      - the chains as routed, the top's list holding all 40
@@ -413,9 +425,14 @@ Each item stands in signoff/pending under the key given. Sign-off has no open it
      - the partition's setup as placed against the project's own 0 ps check, within the specification's
        -45 ps
      - -0.6 ps
-     - clean_e
+     - clean_f
 
 The partition's utilization, 56.8%, is below the 62% that the floorplan sized its core for, because the
-outline frozen with the RTL at 1.0 was kept while 1.1 took 23% of the partition's cells out. In run clean_e
-every sign-off check passes at both levels at the release bars, and every project check passes. Until
+outline frozen with the RTL at 1.0 was kept while 1.1 took 23% of the partition's cells out. In run clean_f
+every sign-off check passes at both levels at the release bars, and every project check passes.
+
+The hand-off SDC of each mode names one reference register, the one nearest the mean clock arrival at SS,
+TT and FF with the hand-off SPEF. Sign-off takes the register nearest the mean afresh at each corner from its
+own extraction, so the SDC does not name sign-off's register. With the hand-off SPEF sign-off's registers lie
+0.1 to 2.3 ps from the mean at their own corners, and the SDC's within 0.1 ps at all three. Until
 release 1.2 the top's static IR drop stood open on a tool row (release notes).

@@ -440,9 +440,12 @@ Port and boundary budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every budget is the delay outside the pin, counted from the mean arrival of the pin's clock at the block's
-registers. For ``core_clk`` that is the arrival midway between early and late, averaged over every
-``core_clk`` register and SRAM, the partitions included. At SS it is 476.8 ps after the ``core_clk`` pin
-(run clocks_top_d). The minimum delay outside every pin is 0.
+registers, taken midway between early and late. The SDC names the register nearest that mean as the
+reference. Sign-off times the top with the partitions' timing views, so for the stream ports the mean is over
+the top's own registers. At SS it is 469.6 ps after the ``core_clk`` pin, and the hand-off SDC's reference
+register is clocked within 0.1 ps of it at every corner (run clocks_top_e). Flat over every ``core_clk``
+register and SRAM, the partitions included, the mean is 459.1 ps, and the project's flat timing counts from
+that one. The minimum delay outside every pin is 0.
 
 =========================  =========  ===================================================================
 interface                  budget     note
@@ -453,7 +456,7 @@ interface                  budget     note
 ``rt_slot``                2848 ps    35% of the ``rt_clk`` period
 =========================  =========  ===================================================================
 
-The stream budgets assume that the fabric and the detector clock their registers at that mean arrival. The
+The stream budgets assume that the fabric and the detector clock their registers at the reference's arrival. The
 top drives each partition from a register copy placed at that partition's pin edge and captures ``tap_*``
 there. Flat timing across the hierarchy is the judge of the partition budget.
 
@@ -552,28 +555,28 @@ Clock budgets
 ~~~~~~~~~~~~~
 
 All figures are at SS with the late derate. Insertion runs from the ``core_clk`` pin to the clock pin of every
-flop and SRAM. The flat figures are from the top with its four partitions, on the layouts of run clean_c.
+flop and SRAM. The flat figures are from the top with its four partitions, on the layouts of run clean_f.
 
 =========================================  ========  ======  =========================  =============
 budget                                     owner     ps      as built                   run
 =========================================  ========  ======  =========================  =============
-pin to partition clock pin                 top       200     175.3 to 175.7             clean_c
-partition clock pin to any sink            ce_part   400     311.5 to 361.7             clean_c
+pin to partition clock pin                 top       200     174.7 to 175.4             clean_f
+partition clock pin to any sink            ce_part   400     311.5 to 361.7             clean_f
 margin                                               40
-insertion, at most                                   640     543.4, flat                clean_c
-skew among one partition's sinks           ce_part   60      50.1                       clean_c
-clock pin arrival, copy to copy            top       20      0.5                        route_top_h
+insertion, at most                                   640     542.5, flat                clean_f
+skew among one partition's sinks           ce_part   60      50.1                       clean_f
+clock pin arrival, copy to copy            top       20      0.7                        clean_f
 top sinks against the partitions' mean     top       +-60    not measured on its own
-skew over the whole block, at most                   120     60.4, flat                 clean_c
+skew over the whole block, at most                   120     60.1, flat                 clean_f
 top port registers against their mean      top       +-45    not measured on its own
 =========================================  ========  ======  =========================  =============
 
 A partition's sinks then lie within 40 ps of the partitions' common mean, and the top's sinks within 60 ps of
-it, so the whole block stays inside 120 ps. The flat skew is 44.9 ps at TT and 38.1 ps at FF (run clean_c; 56.6 and 45.5 ps in 1.1, 61.3 and 49.4 ps in 1.0).
+it, so the whole block stays inside 120 ps. The flat skew is 44.8 ps at TT and 37.9 ps at FF (run clean_f; 44.9 and 38.1 ps in 1.2, 56.6 and 45.5 ps in 1.1, 61.3 and 49.4 ps in 1.0).
 
 Transition is at most 45 ps at every pin of the clock tree (buffers, gates and clock pins) at every corner and
 mode, and the tree is built to meet it at SS. The worst is 40.1 ps at SS, flat over both levels
-(run clean_c; 41.6 ps in 1.1, 43.0 ps in 1.0). After global route's timing repair each clock net whose worst pin the
+(run clean_f; 41.6 ps in 1.1, 43.0 ps in 1.0). After global route's timing repair each clock net whose worst pin the
 global routes read over its target at SS gets the next larger clock buffer: 41 ps at the top, where
 routing added up to 3.7 ps to a trunk net on M7, and 45 ps in the partition, where routing came out
 below the global routes (runs/cells_b.rst, section Clock slew once routed). Data transition is at

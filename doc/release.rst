@@ -1,6 +1,50 @@
 Sodalite-CE release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the layout of 1.3 with a corrected hand-off SDC and corrected documents. Its figures come from
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 76ceffd with an empty build folder (run
+clean_f, runs/clean_f.rst). Both levels give SIGNOFF PASS at the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ce_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check passed in the same run. The routed DEF, netlist and SPEF of both levels are those of
+clean_e, so every layout figure of 1.3 stands.
+
+Changes
+~~~~~~~
+
+- Hand-off SDC: the mode SDC is sourced with the level's SPEF at SS, TT and FF loaded, so its port budgets
+  count from the register nearest the routed mean clock arrival at all three corners. In 1.3 no parasitics
+  were loaded and the partition's budgets counted from a register 6.2 to 8.5 ps early (run record Hand-off
+  SDC reference register). The views and the SRAM path report also read parasitics before the SDC; the
+  views are unchanged.
+- Integration notes: the clock reference and the figures around it come from the layouts handed off (run
+  clocks_top_e on clean_f's layouts). The reference register of the stream budgets is clocked 469.6 ps
+  after the ``core_clk`` pin at SS, 354.4 ps at TT and 288.9 ps at FF; 1.0's table gave a flat mean of
+  476.8 ps at SS. ``make clock-mean`` measures it.
+- Interface specification: the input takes up to three beats ahead of its SRAM writes, a tile's writes
+  take 630 cycles and one more to claim its bank, the reset and slot-strobe edges are counted, the output
+  latency is bounded (67 cycles after the last lane cycle at ``LANES`` = 2, 71 at 4), and the tile-interval
+  limit at ``LANES`` = 4 is 1058 cycles. The plan's range study gives the exponent range of legal input.
+  The RTL does not change.
+
+Open items
+~~~~~~~~~~
+
+- Sign-off takes the reference register afresh at each corner from its own extraction, so the hand-off SDC,
+  one a mode, cannot name sign-off's register. Its own register lies within 0.1 ps of the mean at every
+  corner with the hand-off SPEF, and sign-off's lie 0.1 to 2.3 ps from it at their own corners.
+- The flow's routed check and final report read the flow's SDC, whose reference register was taken after
+  the tree with estimated wires.
+- The items of 1.3 below stand: ``ce_part_placed_slack``, the partition's 56.8% utilization, and the
+  partition's minimum input budget counted from 0 ps. So do its known weaknesses.
+
 Release 1.3
 -----------
 
