@@ -62,7 +62,8 @@ corners, and sign-off's registers 0.1 to 2.3 ps from it at their own corners. Th
 Clock reference
 ---------------
 
-Run clocks_top_e is ``make clock-mean`` with the hand-off register in ``MEAN_PINS``, on files whose MD5 sums
+Run clocks_top_e is ``make clock-mean`` (its views part from commit d117825 on) with the hand-off register
+in ``MEAN_PINS``, on files whose MD5 sums
 equal clean_f's (routed netlists, SPEF and partition views). Each corner and mode is a session of its own;
 shift mode gives the same figures.
 
